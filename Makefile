@@ -31,8 +31,11 @@ place:
 	cmp -s $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb || \
 	  cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 
+# The tree step builds and hooks up the tree; balance, scan order and repair follow in a
+# session of their own, which writes 4_cts.odb.
 cts:
 	$(ORFS) NUM_CORES=$(LONG_CORES) cts
+	$(ORFS) NUM_CORES=$(LONG_CORES) run RUN_SCRIPT=$(CURDIR)/flow/tree_post.tcl RUN_LOG_NAME_STEM=4_2_tree_post
 
 route:
 	$(ORFS) NUM_CORES=$(LONG_CORES) route

@@ -60,7 +60,10 @@ of 0.55. The strips run across the full core height, growing from the ends.
 ============  =====================================  ===========================
 fence         units                                  place
 ============  =====================================  ===========================
-config        register port, configuration, resets   west end
+config        register port, configuration,          west end
+              register port reset
+reset_core    core reset synchronizer                center, between the south
+                                                     band and the compactor
 lanes_west    lanes 0 to 2                           west strip
 pipe_a        force pipeline A                       west strip
 compactor     compactor                              north edge, centered
@@ -71,7 +74,11 @@ pipe_b        force pipeline B                       east strip
 
 The registers that relay neighbor and home records, +F and the lane selects
 to the lanes join the fence of the lanes they serve, so that their long wire
-lies ahead of them, where the path has nothing else to do. The loader, the
+lies ahead of them, where the path has nothing else to do. The core reset synchronizer drives the synchronous resets of every unit, from
+the lanes at both ends to the compactor, so it stands at the center of the
+core, where its farthest load is half the block away. At the west end, in run
+N, its output reached the scatter's lane selects through 400 ps of buffered
+wire. The loader, the
 rest of the stream and the top level are not fenced and settle between the
 compactor and the buffers. The fences are removed before the
 first timing repair after placement, since buffers that repair adds belong
@@ -96,7 +103,10 @@ Clocking
 ``flow/clock_trunk.tcl`` before the tree builder runs. The trunk runs along
 the middle of the core height to the center of the block and splits three
 times along the length, so that each of eight slices is fed through the
-same length of trunk. A split point that would stand on a macro moves
+same length of trunk. A repeater every 42 um on the feed and between the
+center and each half keeps each trunk wire short; in run N, without them,
+the routed feed reached the center at 204 ps of slew and the west half 27 ps
+after the east half. A split point that would stand on a macro moves
 sideways to the nearest free row, and the trunk cells are legalized once
 and then held in place. Each slice has two taps
 at the mean height of its sinks, one for the clock gates and one for the free
@@ -105,6 +115,25 @@ which stand for the clock gate and the first tree level of a gated register.
 The tree builder then builds the tree below every tap and every clock gate.
 The trunk nets carry a double width and spacing rule, and the nets below the
 taps take the default rule.
+
+The tree builder balances the registers below one gate or tap, but not the
+gates and taps against each other: in run P1 their mean arrivals spread over
+163 ps at SS after the tree. ``flow/clock_balance.tcl`` therefore treats each
+clock gate and each free tap as a branch, measures it at its registers, and
+adds BUFx2 buffers at its root, one a round, until it reaches the latest
+branch's mean at both corners. Buffers scale from FF to SS as the tree's own
+buffers do, while delay cells take about 2.5 times as long at SS as at FF:
+balanced with HB cells at SS, branches stayed up to 58 ps apart at FF.
+
+The scan chains are stitched by placement before the tree exists. After the
+tree, ``flow/scan_order.tcl`` makes the ``clk_core`` chains again from whole
+clock leaves, taken from west to east, and keeps each leaf's registers
+together, so that most scan links join registers with a common clock path.
+In run P1 this cut the links between leaves from 5,932 to 900 and the hold
+misses on scan inputs at FF from -20.4 ns to -2.8 ns of total slack, before
+repair. The scan ports are buffered beside their pins in the same step. These
+steps and the repair after the tree run in a session of their own
+(``flow/tree_post.tcl``) on the written tree database.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
 joined afterwards to the nearest ungated register leaf, so that the macros are
@@ -166,8 +195,8 @@ M1, M2      0.018         0.54        rails along the rows
 M5          0.12          5.4         straps over the core and every macro
 M6          0.288         5.4         straps
 M7          0.544         10.8        straps
-M8          1.6           20.0        mesh
-M9          1.6           20.0        mesh and the block's supply pins
+M8          1.6           6.4         mesh
+M9          1.6           6.4         mesh and the block's supply pins
 ==========  ============  ==========  =========================================
 
 The M5 straps cross every macro's M4 supply pins. The vias between M6 and M7
@@ -177,8 +206,11 @@ since the default via arrays break the kit's spacing rules.
 The static drop is analyzed with the chip's bump array as the source. The
 micro-bumps have a 40 um pitch in a checkerboard of VDD and VSS, and two rows
 cross the block at y = 13 and 53 um, so each rail has a bump every 80 um along
-a row, the rows offset by 40 um. Each 16 um pad feeds the M9 strap beneath it
-at three points 6 um apart. The macros are taken at 2.0 mW for each 256x64
+a row, the rows offset by 40 um. Each 16 um pad covers two or three M9 straps
+of its net and feeds each at three points 6 um apart. M8 and M9 carry no
+signals, so their straps cover half of each layer: at a 20 um pitch the two
+layers spread each bump's current with about 2.7 ohm, and run N dropped 5.1%
+on VDD and 8.5% on VSS. The macros are taken at 2.0 mW for each 256x64
 buffer, 1.2 mW for each 256x32 table and 2.5 mW for each bank.
 
 Integration

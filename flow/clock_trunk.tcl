@@ -77,6 +77,25 @@ set feed_net [odb::dbNet_create $block clk_trunk_feed]
 drive $entry $feed_net
 lappend trunk_nets $feed_net
 
+# REPEATERS
+# In run N the routed feed and center-to-half wires, 167 and 84 um long, reached the
+# center at 204 ps of slew and the west half 27 ps after the east half, where placement had
+# estimated 130 ps and no difference. A repeater every 42 um keeps each run short enough
+# that the routed delay stays near the estimate that the branch balance uses.
+proc repeat_run {name from_x to_x count net} {
+  upvar blocked blocked core_ly core_ly core_uy core_uy trunk_y trunk_y block block trunk_nets trunk_nets
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / double($count + 1)}]
+    set cell [trunk_cell ${name}_repeater_$step BUFx16f_ASAP7_75t_L [row_point $x $trunk_y $blocked $core_ly $core_uy]]
+    feed $cell $net
+    set net [odb::dbNet_create $block ${name}_repeater_${step}_net]
+    drive $cell $net
+    lappend trunk_nets $net
+  }
+  return $net
+}
+
+set feed_net [repeat_run clk_trunk_feed [expr {$core_lx + 1.0}] $center_x 3 $feed_net]
 set center [trunk_cell clk_trunk_center BUFx24_ASAP7_75t_L [row_point $center_x $trunk_y $blocked $core_ly $core_uy]]
 feed $center $feed_net
 set center_net [odb::dbNet_create $block clk_trunk_center_net]
@@ -86,8 +105,9 @@ lappend trunk_nets $center_net
 set tap_nets {}
 foreach half {0 1} {
   set half_x [expr {$core_lx + (2 * $half + 1) * 2 * $slice}]
+  set half_feed [repeat_run clk_trunk_half_$half $center_x $half_x 1 $center_net]
   set half_cell [trunk_cell clk_trunk_half_$half BUFx16f_ASAP7_75t_L [row_point $half_x $trunk_y $blocked $core_ly $core_uy]]
-  feed $half_cell $center_net
+  feed $half_cell $half_feed
   set half_net [odb::dbNet_create $block clk_trunk_half_${half}_net]
   drive $half_cell $half_net
   lappend trunk_nets $half_net

@@ -50,22 +50,9 @@ foreach iterm $::sram_clock_pins {
 }
 
 # TIMING AFTER THE TREE
-# Port delays now count from the mean clock arrival, so the SDC is read again.
+# Branch balance, scan order and repair run in a session of their own on the written tree
+# (flow/tree_post.tcl). In this session, after the tree builder, repair_design stopped on the
+# cells that the balance had put in (ORD-2018, run P1), and the same steps passed in a
+# session that read the database afresh.
 set ::clock_tree_built 1
 source $::env(PCU_SDC_FILE)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-source $::env(PCU_FLOW_DIR)/sram_skew.tcl
-estimate_parasitics -placement
-source $::env(PCU_FLOW_DIR)/port_skew.tcl
-# Hold repair can stop at the resizer's buffer limit. The tree step then still ends, and repair
-# goes on at global routing.
-if {[catch {repair_timing_helper} message]} {
-  puts "Timing repair after the tree stopped: $message"
-}
-source $::env(PCU_FLOW_DIR)/hold_fix.tcl
-pcu_hold_fix cts $::env(HOLD_SLACK_MARGIN) 8 placement
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_metrics 4 "cts final"

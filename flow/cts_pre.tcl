@@ -65,7 +65,22 @@ proc pcu_split_gates {block} {
         incr sx $x
         incr sy $y
       }
-      $cell setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      # The gate goes to the register nearest its registers' centroid, which stands in a row
+      # clear of the macros; in run P1 the centroid of the relays lay where the legalizer could
+      # not reach a row (DPL-0036).
+      set cx [expr {$sx / [llength $group]}]
+      set cy [expr {$sy / [llength $group]}]
+      set nearest ""
+      set nearest_distance inf
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $nearest_distance} {
+          set nearest_distance $distance
+          set nearest [list $x $y]
+        }
+      }
+      $cell setLocation {*}$nearest
       $cell setPlacementStatus PLACED
     }
     puts "Clock: gate [$inst getName] split, [llength $west] registers west and [llength $east] east"

@@ -27,6 +27,7 @@ foreach path_end [find_timing_paths -to $data_outputs -group_path_count 100000 -
   }
 }
 
+source $::env(PCU_FLOW_DIR)/clock_insert.tcl
 set window 25.0
 set moved 0
 for {set level 0} {$level < 3} {incr level} {
@@ -44,8 +45,11 @@ for {set level 0} {$level < 3} {incr level} {
   }
   if {![dict size $early]} break
   dict for {net pins} $early {
-    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
-      -buffer_name port_clock_buffer_${level}_$moved -net_name port_clock_${level}_$moved
+    set names [lmap pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    pcu_insert_clock_cell BUFx4f_ASAP7_75t_L [concat {*}$names] port_clock_buffer_${level}_$moved
     incr moved
   }
   estimate_parasitics -placement

@@ -98,8 +98,17 @@ while {[row_area $rows [list [list $compactor_lx $compactor_ly $compactor_ux $co
 }
 set boxes(compactor) [list [list $compactor_lx $compactor_ly $compactor_ux $core_uy]]
 
+# CORE RESET
+# The core reset synchronizer drives the synchronous resets of every unit, from the lanes at
+# both ends to the compactor in the middle. At the west end, beside its pin, its output
+# reached the east lanes' selects through 400 ps of buffered wire in run N. It stands at the
+# center of the core instead, in the free band between the south band and the compactor.
+set reset_x [expr {$core_lx + round((($core_lx + $core_ux) / 2 - 2.16 - $core_lx) / $site) * $site}]
+set reset_y [expr {$core_ly + round((($south_uy + $compactor_ly) / 2 - 1.08 - $core_ly) / 0.27) * 0.27}]
+set boxes(reset_core) [list [list $reset_x $reset_y [expr {$reset_x + 4.32}] [expr {$reset_y + 2.16}]]]
+
 # FENCES
-foreach name {config lanes_west pipe_a pipe_b lanes_east compactor south} {
+foreach name {config reset_core lanes_west pipe_a pipe_b lanes_east compactor south} {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   foreach box $boxes($name) {

@@ -91,8 +91,11 @@ set ::east_strips {lanes_east pipe_b}
 proc ::fence_paths {units} {
   set lanes [dict get $units pcu_lane]
   set half [expr {[llength $lanes] / 2}]
+  set reset_core [lsearch -all -inline [dict get $units pcu_reset_sync] *reset_core*]
+  set reset_reg [lsearch -all -inline -not [dict get $units pcu_reset_sync] *reset_core*]
   return [dict create \
-    config [concat [dict get $units pcu_reg_port] [dict get $units pcu_config] [dict get $units pcu_reset_sync]] \
+    config [concat [dict get $units pcu_reg_port] [dict get $units pcu_config] $reset_reg] \
+    reset_core $reset_core \
     lanes_west [lrange $lanes 0 [expr {$half - 1}]] \
     pipe_a [lindex [dict get $units pcu_force_pipe] 0] \
     pipe_b [lindex [dict get $units pcu_force_pipe] 1] \
