@@ -32,6 +32,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_metrics 4 "cts final"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 write_db $::env(RESULTS_DIR)/4_cts.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
