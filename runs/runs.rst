@@ -88,3 +88,13 @@ on the placed database. Area is standard-cell area without macros.
      - 933 (K, after 16 iterations); 1,899 (N, after 4)
      - 13,424 (N, after the tree)
      - ``r07_routing.rst``
+   * - r08
+     - 4cc2d64 (P1), 412bf74 (P2)
+     - detailed route (P1 2 violations after 39 iterations, not finished; P2 limited to 4), final database and whole sign-off run (P2)
+     - -6.4 (P1), -10.0 (P2), after the tree; -41.9 (P1), -51.4 (P2), global route; -96.1 (P2, routed, sign-off)
+     - -0.88 (P1), -0.83 (P2), global route; -11.3 (P2, sign-off)
+     - -38.4 (P1, global route); met (P2, global route); -19.5 (P2, sign-off)
+     - 0 (P1, P2)
+     - 2 (P1, after 39 iterations); 704 (P2, after 4; 636 at sign-off, 13 DRC markers)
+     - 13,205 (P1), 13,198 (P2), after the tree
+     - ``r08_branch_balance.rst``

@@ -10,57 +10,57 @@ port after each pass. It is a flat ASAP7 block timed at 1.125 GHz, with
 eight SRAM macros, placed 64 times on the chip between the particle cache
 (north) and the integration unit (south).
 
-![routed layout, run N](runs/r07_route.png)
+![routed layout, run P2](runs/r08_route.png)
 
-Routed layout of run N (`runs/r07_routing.rst`), drawn from its GDS by
-`flow/layout_png.py`: the four north macros in two pairs beside the force
-pipes, the four banks along the south edge between them, the standard cells
-around them.
+Routed layout of run P2 (`runs/r08_branch_balance.rst`), drawn from its GDS
+by `flow/layout_png.py`: the four north macros in two pairs beside the force
+pipes, the four banks along the south edge between them; the M8 and M9
+supply straps cover half of the picture.
 
 ## Targets and results
 
 Figures are from the RTL of commit 80240fc; each names its run under `runs/`
-or the sign-off run that gave it. Run N is run K's placement (commit
-7c16481) with the clock tree, routing and final stage of commits 38d6b7f to
-0ce096f; its detailed routing was cut at four iterations on the command line
-and its final stage left the leakage recovery out (`runs/r07_routing.rst`).
-"Sign-off N" is `signoff run signoff/pcu.toml -D flow=flow_n2 --record`
-on run N's final database, recorded in `runs/signoff.csv`.
+or the sign-off run that gave it. Run P2 is run P1's placement (commit
+4cc2d64, run N's synthesis) with the clock tree and routing of commit
+412bf74; its detailed routing was cut at four iterations on the command line
+and its final stage left the leakage recovery out. "Sign-off P2" is
+`signoff run signoff/pcu.toml -D flow=flow_p2s --record` on run P2's final
+database, recorded in `runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | WNS -4.5 ps placed; -2.7 ps after the tree; -123.3 ps at global route after repair; routed and extracted, `func` SS -186.7 ps, TNS -14.81 ns on 472 of 17,965 endpoints; TT -21.2 ps | runs K, N; sign-off N |
-| hold | met at FF with 8 ps uncertainty | `func` FF -20.1 ps on 50 endpoints (table A address); `shift` SS -89.7 ps, FF -62.3 ps on up to 73 endpoints (scan inputs) | sign-off N |
-| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off N |
-| cells | about 50,000 | 61,525 at synthesis; 72,556 in the final database | sign-off N, `make utilization` on run N |
-| pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes) | sign-off N, bench `case=workload` |
-| survivors of the coarse test | 25% to 26% | 25.51% | sign-off N |
-| utilization | 54% at the floorplan | 54.3% at the floorplan, 55% placed, 61% after the tree, 61.5% final | CI dry run, runs K and N, `make utilization` |
-| outline | 5:1 | 338.85 x 67.77 um (5.00:1) | run N |
-| scan | full scan, chains of at most about 600 | 24 chains, longest 374, all flush on the final netlist | `make scan-flush` on run N |
-| Vt mix | at least 32% RVT, at most 28% SLVT | 55.8% RVT, 20.8% LVT, 23.4% SLVT (no leakage recovery) | `make vt-mix` on run N |
-| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | `clk_core` port registers 77.2 ps from the mean at SS, 39 of 151 beyond; all registers spread over 234.7 ps, the scatter alone 228.5 ps; `clk_reg` 3.8 ps | sign-off N, `make clock-report` on run N |
-| static IR drop | 3% per rail | VDD 5.12% (35.8 mV), VSS 8.50% (59.5 mV), both at the banks | sign-off N |
-| power | at the workload's activity | 73.7 mW | sign-off N |
-| routing, DRC, LVS | clean | 1,899 routing violations left after four iterations, 1,636 of them at the compactor's east end; DRC markers and 104 LVS shorts there | run N, sign-off N |
-| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off N |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor of the second draw is recorded by the command with its location | sign-off N |
-| coverage | 90% lines and branches | 100% lines (732 of 732), 99.7% branches (291 of 292) | sign-off N |
+| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | -10.0 ps after the tree; -51.4 ps at global route after repair; routed and extracted, `func` SS -96.1 ps, TNS -11.3 ns on 430 of 17,965 endpoints; TT +86.7 ps, FF +192.8 ps | run P2, sign-off P2 |
+| hold | met at FF with 8 ps uncertainty | `func` and `shift` FF -19.5 ps on 123 endpoints (lane sums into the scatter); `shift` SS +14.6 ps | sign-off P2 |
+| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off P2 |
+| cells | about 50,000 | 61,525 at synthesis; 70,898 in the final database | sign-off P2, `make utilization` on run P2 |
+| pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes) | sign-off P2, bench `case=workload` |
+| survivors of the coarse test | 25% to 26% | 25.51% | sign-off P2 |
+| utilization | 54% at the floorplan | 54.3% at the floorplan, 55% placed, 60% after the tree, 60.8% final | runs P1 and P2, `make utilization` |
+| outline | 5:1 | 338.85 x 67.77 um (5.00:1) | run P2 |
+| scan | full scan, chains of at most about 600 | 24 chains, longest 380, all flush on the final netlist | `make scan-flush` on run P2 |
+| Vt mix | at least 32% RVT, at most 28% SLVT | 54.4% RVT, 21.5% LVT, 24.1% SLVT (no leakage recovery) | `make vt-mix` on run P2 |
+| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | `clk_core` port registers 45.4 ps from the mean at SS, 1 of 151 beyond (the core reset synchronizer); all registers spread over 188.6 ps, the scatter alone 178.1 ps; `clk_reg` 4.5 ps | sign-off P2, `make clock-report` on run P2 |
+| clock slew | 60 ps at TT | 142.9 ps on 109 register clock pins of the scatter | sign-off P2 |
+| static IR drop | 3% per rail | VDD 3.20% (22.4 mV) at bank 3; VSS within 3% | sign-off P2 |
+| power | at the workload's activity | 74.9 mW | sign-off P2 |
+| routing, DRC, LVS | clean | 636 routing violations left after four iterations, most at the compactor's east end; 13 DRC markers and 41 LVS shorts there | run P2, sign-off P2 |
+| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off P2 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor of the second draw is recorded by the command with its location | sign-off P2 |
+| coverage | 90% lines and branches | 100% lines (732 of 732), 99.7% branches (291 of 292) | sign-off P2 |
 
-The design is not signed off. Sign-off N ended SIGNOFF FAIL: 21 checks
-passed; ir, electrical and record failed (record only asked for the
-pending row `pcu:record` to go, which it now has); routing, drc, lvs, slack
-and clocks are open in `signoff/pending`. A second run on the same database
-with the rewritten pending list, without `--record`, ended SIGNOFF OPEN: 22
-checks pass, record among them, and routing, ir, drc, lvs, slack, clocks and
-electrical are open. The causes, in order: the clock
-trunk does not balance the gated branches against each other (234.7 ps of
-register skew at SS), which draws about 5,100 hold buffers and the worst
-setup misses; the hold buffers and the compactor's own density fill 82% of
-a 20 x 30 um box at its east end, where detailed routing does not converge;
-and the supply grid feeds the banks too weakly. The RTL is not frozen, and
-the outline follows the synthesized area until it is. `make ci` passed on a
-clean clone of commit 38d6b7f in 18 minutes.
+The design is not signed off. Sign-off P2 ended SIGNOFF OPEN: 21 checks
+pass, and routing, ir, drc, lvs, slack, clocks and electrical are open in
+`signoff/pending`. Against sign-off N (run N, `runs/r07_routing.rst`), the
+clock branches balanced after the tree and the scan chains made again by
+clock leaf cut the hold buffers from 5,131 to about 2,830, the worst setup
+miss from -186.7 to -96.1 ps, the shift-mode hold miss from -89.7 ps to
+-19.5 ps, the port registers beyond the skew window from 39 to 1, and the
+routing violations after four iterations from 1,899 to 704; the denser M8
+and M9 mesh cut the static drop from 5.1% and 8.5% to 3.2% and under 3%.
+The RTL is not frozen: the worst setup endpoint at global routing, the force
+pipes' cutoff compare, may call for an RTL change, and the outline follows
+the synthesized area until the freeze. `make ci` passed on a clean clone of
+commit 4cc2d64 in 21 minutes.
 
 ## Layout of the repository
 
@@ -106,21 +106,19 @@ project's own checks), `make xcheck`, `make scan-flush`, `make vt-mix`,
 
 The open items of the sign-off stand in `signoff/pending`. Beyond them:
 
-- Clock balance: the own trunk balances its taps but not the gated branches
-  below them; at FF, 5,026 endpoints missed hold before repair (run N). The
-  next tree must balance the gates' branches, or give the gated registers
-  delay at their taps.
-- The compactor's east end (x 180 to 220 um, y 30 to 60 um) needs room: a
-  wider compactor fence or a density limit there, once the hold buffers are
-  fewer.
-- The reset synchronizer at the west end reaches the scatter's lane selects
-  through 400 ps of buffered wire; per-unit reset registers would cut it.
-- The supply grid over the banks: 5.1% and 8.5% of drop against 3%.
-- Leakage recovery (`flow/vt_recover.tcl`) is in the final stage but was
-  left out of run N: held to a negative starting hold slack, it split most
-  batches and was too slow. The post-route stage (`make eco`) has run only on
-  a small block.
-- The SRAM clock buffers' nets are written to the flow's SPEF with their
-  module path twice, so the flow's own final report leaves 804 drivers
-  without parasitics; sign-off extracts on its own and is not affected.
-- The RTL is not frozen.
+- Detailed routing does not converge within a session: run P1 went from
+  24,850 violations to 2 in 39 iterations (two hours on 12 threads, the last
+  ones on one tile at a time) and was still running when the session ended;
+  run P2, on which the last sign-off ran, was cut at four iterations
+  (`runs/r08_branch_balance.rst`).
+- The cutoff compare of each force pipe (`v4`) takes its `cutoff_sq` operand
+  from the stream near the center of the block, through a ripple compare;
+  it is the worst setup endpoint at global routing in runs P1 and P2. A copy
+  of the operand beside each pipe would need a proof that the setting is
+  steady while pairs are in the pipe.
+- Hold repair puts HB delay cells on paths that are also setup-critical
+  (108 and 140 ps at SS on a table address in run P1), since the flow's
+  hold repair may use them; buffers would cost less at SS.
+- Leakage recovery (`flow/vt_recover.tcl`) is in the final stage but has not
+  yet finished on a routed database of this block.
+- The post-route stage (`make eco`) has run only on a small block.
