@@ -151,8 +151,9 @@ Detailed routing of run P1, 12 threads::
     violations  24,850  5,002  4,104   861   313   245    84    16     3     2
 
 Run N had 1,899 violations after iteration 3, and run K 3,208. After
-iteration 10 the router worked on one tile at a time, about a minute to
-three minutes an iteration.
+iteration 10 the router worked on one tile at a time, one to fifteen minutes
+an iteration; it was stopped in iteration 46, still at 2 violations, three
+hours in.
 
 Run P2, routed and the last sign-off run
 ----------------------------------------
@@ -214,6 +215,6 @@ placement. The worst setup path ends at the enable of one of those gates.
 
 What failed or went unchecked: detailed routing of run P2 was cut at four
 iterations, so routing, DRC and LVS judge an unfinished route; run P1's
-detailed routing, which had reached 2 violations, did not end within the
-session; the leakage recovery and the post-route stage did not run on
+detailed routing, which had reached 2 violations after iteration 39, was
+stopped in its 46th iteration, still at 2, and has no routed database; the leakage recovery and the post-route stage did not run on
 either database.

@@ -108,7 +108,7 @@ The open items of the sign-off stand in `signoff/pending`. Beyond them:
 
 - Detailed routing does not converge within a session: run P1 went from
   24,850 violations to 2 in 39 iterations (two hours on 12 threads, the last
-  ones on one tile at a time) and was still running when the session ended;
+  ones on one tile at a time) and was stopped in its 46th iteration, still at 2;
   run P2, on which the last sign-off ran, was cut at four iterations
   (`runs/r08_branch_balance.rst`).
 - The cutoff compare of each force pipe (`v4`) takes its `cutoff_sq` operand
