@@ -111,6 +111,13 @@ The open items of the sign-off stand in `signoff/pending`. Beyond them:
   ones on one tile at a time) and was stopped in its 46th iteration, still at 2;
   run P2, on which the last sign-off ran, was cut at four iterations
   (`runs/r08_branch_balance.rst`).
+- The scatter's clock gates b11 to b13 clock registers spread over 150 um,
+  under the half-core span at which a gate is split; their routed leaves come
+  100 to 150 ps later than the branch balance estimated at placement, which
+  gives most of the remaining register skew (178 ps in the scatter), the
+  clock slew misses and the worst setup path (run P2). Splitting such gates
+  at a smaller span, or balancing on global-route parasitics, is next.
+- The RTL is not frozen (see above), so the outline is not yet fixed.
 - The cutoff compare of each force pipe (`v4`) takes its `cutoff_sq` operand
   from the stream near the center of the block, through a ripple compare;
   it is the worst setup endpoint at global routing in runs P1 and P2. A copy
