@@ -116,6 +116,18 @@ The tree builder then builds the tree below every tap and every clock gate.
 The trunk nets carry a double width and spacing rule, and the nets below the
 taps take the default rule.
 
+The tree builder moves each clock gate to the root of the tree that it builds
+below it, among the gate's registers, after the trunk has given the gate the
+tap of the slice where placement left it. In run P2 two scatter gates 211 um
+apart so shared one 56 fF net from a tap at x = 89 um, and the gate a12 came
+150 ps late. ``flow/cts_pre.tcl`` therefore puts every gate among its
+registers before the trunk is built, and copies a gate whose registers span
+more than 60 um along the block: its registers are cut into runs of at most
+60 um, each with a copy of the gate (ten gates in run Q1, among them the
+scatter's b11, b12 and east gates and the drain's entry gates). In run Q1,
+before repair, 434 endpoints missed setup after the tree, against 663 in run
+P2, and hold repair after the tree took 1,831 buffers, against 2,822.
+
 The tree builder balances the registers below one gate or tap, but not the
 gates and taps against each other: in run P1 their mean arrivals spread over
 163 ps at SS after the tree. ``flow/clock_balance.tcl`` therefore treats each
@@ -136,8 +148,11 @@ steps and the repair after the tree run in a session of their own
 (``flow/tree_post.tcl``) on the written tree database.
 
 The SRAM clock pins are taken off the clock net before the tree is built and
-joined afterwards to the nearest ungated register leaf, so that the macros are
-clocked with the registers that talk to them. A table's address comes from
+joined afterwards, each through a buffer of its own beside the pin, to the
+net that feeds the nearest ungated register leaf, so that the macros are
+clocked with the registers that talk to them. Runs P1, P2, Q1 and Q2 hung
+the pins on the leaf itself, and the pins' wires loaded the leaves: on run
+Q1's tree two of them gave their registers 107 and 80 ps of clock slew at SS. A table's address comes from
 gated pipeline registers that are clocked about 100 ps later than that leaf,
 while its read data has several hundred ps to spare, so buffers are put in
 front of a table's clock pin, one at a time, while its inputs miss and its

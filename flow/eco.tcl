@@ -112,6 +112,11 @@ global_route -end_incremental -allow_congestion
 # Detailed routing keeps no wires through a new global route (DRT-0206 on untouched nets in a
 # trial), so every signal wire is removed and the whole block is routed again, globally and
 # in detail. The new cells are few; the routes of the rest come out close to the first.
+# Keeping the untouched nets' wires and guides and routing only the changed nets (the
+# incremental global route from the stored guides, then detailed routing) was tried on run
+# P2's routed database: the router's first iteration ended with 2.1 million violations, and
+# the trial was stopped. With the global routing layer reductions of flow/grt_pre.tcl the
+# whole block routes in about 35 minutes (run Q1).
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

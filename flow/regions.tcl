@@ -1,4 +1,5 @@
 source $::env(PCU_FLOW_DIR)/units.tcl
+source $::env(PCU_FLOW_DIR)/buffer_swap.tcl
 
 # UNITS
 # Each fence holds its unit's cells at the region density.
