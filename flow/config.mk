@@ -56,7 +56,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export PRE_IO_PLACEMENT_TCL         = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL         = $(FLOW_DIR)/fence_members.tcl
-export PLACE_DENSITY                = 0.66
+# The fences are filled to 0.55. At a target density of 0.66 the compactor's cells packed into
+# the south of its fence and left its north rows empty; after the tree and repair its east
+# end reached 0.99 of its area in 5 um bins, where detailed routing spent its last iterations
+# (run P1). At 0.60 the same bins reached 0.84 (run Q2).
+export PLACE_DENSITY                = 0.60
 # Timing-driven global placement adds buffers that belong to no fence and never settle
 # between the fences, so it places for wire length and repair follows placement.
 export GPL_TIMING_DRIVEN            = 0
