@@ -12,10 +12,10 @@ proc pcu_swap_synthesis_buffers {block} {
     if {![regexp {^HB1xp67_ASAP7_75t_(L|R|SL)$} $name -> flavour]} continue
     set master [$db findMaster BUFx2_ASAP7_75t_$flavour]
     if {$master eq "NULL"} {
-      utl::error FLW 905 "Buffer swap: no BUFx2_ASAP7_75t_$flavour"
+      utl::error FLW 941 "Buffer swap: no BUFx2_ASAP7_75t_$flavour"
     }
     if {![$inst swapMaster $master]} {
-      utl::error FLW 906 "Buffer swap: [$inst getName] did not take BUFx2_ASAP7_75t_$flavour"
+      utl::error FLW 942 "Buffer swap: [$inst getName] did not take BUFx2_ASAP7_75t_$flavour"
     }
     incr swapped
   }

@@ -87,6 +87,7 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hold.tcl
 # A few edges in the center stay one track over after the global router's extra rounds, so
 # global routing goes on with them and leaves them to the detailed router.
 export GLOBAL_ROUTE_ARGS  = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

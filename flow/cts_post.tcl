@@ -51,7 +51,7 @@ foreach iterm $::sram_clock_pins {
   }
   set feed [[[$best getInst] findITerm A] getNet]
   if {$feed eq "NULL"} {
-    utl::error FLW 904 "Clock: the driver [[$best getInst] getName] of the leaf nearest [[$iterm getInst] getName] has no input net"
+    utl::error FLW 943 "Clock: the driver [[$best getInst] getName] of the leaf nearest [[$iterm getInst] getName] has no input net"
   }
   # Names without the module path: with a slash in its name, the flow's SPEF named nets that
   # the netlist does not have (804 drivers without parasitics in run N).

@@ -101,8 +101,13 @@ if {[dict get $before slew] > 0 || [dict get $before capacitance] > 0} {
 if {[dict get $before setup_wns] < 0} {
   repair_timing -setup -setup_margin 10 -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold cells that now sit on failing setup paths come out first, and hold is repaired on pins
+# with setup slack to spare before the resizer's own hold repair runs.
 source $::env(PCU_FLOW_DIR)/hold_fix.tcl
+if {[pcu_remove_critical_hold_cells]} {
+  pcu_hold_fix eco_first $::env(HOLD_SLACK_MARGIN) 8 global_routing
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 pcu_hold_fix eco $::env(HOLD_SLACK_MARGIN) 8 global_routing
 detailed_placement
 check_placement -verbose
@@ -174,9 +179,24 @@ set after [eco_timing]
 puts "ECO: before, [eco_format $before]"
 puts "ECO: after, [eco_format $after]"
 
+# The whole block was routed again, so every path moved, not only the repaired ones. The
+# result replaces the routed database only when neither the worst setup slack nor the worst
+# hold slack got worse; on run Q1 the rerouted block came out at -146.7 ps of setup against
+# -96.3 ps before, and the routed original stood.
+if {[dict get $after setup_wns] < [dict get $before setup_wns] ||
+    [dict get $after hold_wns] < min(0.0, [dict get $before hold_wns])} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_rejected.odb
+  puts "ECO: the rerouted block is worse than the routed original, which stands (5_4_eco_rejected.odb kept)"
+  puts "ECO: [expr {[clock seconds] - $start_time}] s"
+  exit
+}
+
 set original $::env(RESULTS_DIR)/5_route_pre_eco.odb
 if {![file exists $original]} {
   file copy $::env(RESULTS_DIR)/5_route.odb $original
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "ECO: [expr {[clock seconds] - $start_time}] s"
+# The flow's run target reported an error after the last line of the script when it ended
+# without an exit (run Q1E), although the database had been written.
+exit

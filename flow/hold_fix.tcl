@@ -7,6 +7,29 @@
 # otherwise. After each round the parasitics of the new nets are estimated again and the
 # endpoints are read afresh. The delays assumed are the cells' slow-corner delays with some
 # load, rounded up.
+#
+# insert_buffer leaves a pin unchanged, without a message, when its instance name holds
+# escaped brackets (see flow/clock_insert.tcl), as the banks' cells do, so the cell goes in
+# by database calls, at the load pin.
+proc pcu_insert_delay_cell {master_name load_name name} {
+  set block [ord::get_db_block]
+  set pin [get_pins -quiet $load_name]
+  if {$pin eq ""} { utl::error FLW 944 "Hold fix: no pin $load_name" }
+  set load [sta::sta_to_db_pin $pin]
+  if {$load eq "NULL" || $load eq ""} { utl::error FLW 945 "Hold fix: no database pin for $load_name" }
+  set net [$load getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  $load connect $new_net
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $new_net
+  set box [$load getBBox]
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
 proc pcu_hold_fix {tag margin rounds parasitics} {
   set cells {
     {HB1xp67_ASAP7_75t_R 20 70}
@@ -58,8 +81,7 @@ proc pcu_hold_fix {tag margin rounds parasitics} {
       }
       lappend done $choice
       incr total
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $choice] \
-        -buffer_name ${tag}_hold_$total -net_name ${tag}_hold_net_$total
+      pcu_insert_delay_cell $cell $choice ${tag}_hold_$total
       incr inserted
     }
     puts [format "Hold fix: round %d, %d delay cells, %d endpoints with no pin to carry one%s" \
@@ -68,4 +90,40 @@ proc pcu_hold_fix {tag margin rounds parasitics} {
     if {$parasitics eq "placement"} { estimate_parasitics -placement }
   }
   return $total
+}
+
+# HOLD CELLS ON SETUP-CRITICAL PATHS
+# Hold repair puts a delay cell where the setup slack that it sees can carry it, and later
+# steps can take that slack away. In run Q1 a bank's read data reached its write data pins
+# through a hold cell that the write data's short path had called for, 221 ps at SS on
+# sign-off's worst setup path (-96 ps). Each hold cell whose worst setup slack is below zero
+# is taken out, its loads joined to its input net again, so that hold can be repaired on
+# pins with setup slack to spare. The count is returned.
+proc pcu_remove_critical_hold_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold[0-9]+$|_hold_[0-9]+$} [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} continue
+    # The database name escapes its brackets, which the pin search takes literally.
+    set pin [get_pins -quiet "[$inst getName]/Y"]
+    if {$pin eq ""} { utl::error FLW 946 "Hold fix: no timing pin for [$inst getName]/Y" }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= 0} continue
+    foreach iterm [$out_net getITerms] {
+      if {$iterm eq $output} continue
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  puts "Hold fix: $removed hold cells with negative setup slack taken out"
+  return $removed
 }
