@@ -56,6 +56,10 @@ Placement fences
 
 Each unit is fenced in one rectangle whose rows hold its cells at a density
 of 0.55. The strips run across the full core height, growing from the ends.
+Global placement aims at a density of 0.60: at 0.66 the compactor's cells
+packed the south of its fence, and after the tree and its repair the fence's
+east end held cells on 0.99 of its area in 5 um bins (run Q1), against 0.84
+at 0.60 (run Q2).
 
 ============  =====================================  ===========================
 fence         units                                  place
@@ -173,9 +177,16 @@ typical view only, so their delays are derated by 10% either way.
 Routing and closing
 -------------------
 
-Global routing runs at a 5% reduction of M2 to M7 (``flow/grt_pre.tcl``)
-and then repairs slew, setup and hold on the global routes' parasitics, with
-incremental routes after each repair. Without that repair, run I missed by
+Global routing reduces M2, M3 and M4 by 30%, 20% and 15% and the layers above
+by 5% (``flow/grt_pre.tcl``), and then repairs slew, setup and hold on the
+global routes' parasitics, with incremental routes after each repair. At a
+flat 5%, M2 to M4 carried 30 to 38% of their tracks and M7 3%, and detailed
+routing of run P1 needed about three hours, its last iterations on a few
+tiles at the compactor's east end; with the reductions run Q1 routed to no
+violations in eight iterations and 30 minutes. After the step's own repair,
+``flow/grt_hold.tcl`` takes out each hold cell that sits on a failing setup
+path and repairs hold again on pins whose setup slack can carry a delay cell
+(run Q3H: setup -72.6 to -41.5 ps at global routing, hold at its margin). Without that repair, run I missed by
 280 ps at global routing on the reset tree, whose long wires placement had
 estimated met.
 
@@ -190,15 +201,24 @@ routed database and reads setup, hold, slew and capacitance at both corners;
 where any is missed it repairs on the extracted parasitics, legalizes, and
 routes the block again, globally and in detail, with antenna repair. A new
 global route under the old wires stopped the detailed router on untouched nets
-(DRT-0206) in a trial on a small block, so every signal wire is rerouted. The
-database is rewritten only when the repair changed a net; the routed original
-stays beside it as ``5_route_pre_eco.odb``.
+(DRT-0206) in a trial on a small block, and routing only the changed nets from
+the stored guides gave 2.1 million violations after the first iteration on run
+P2's database, so every signal wire is rerouted. A reroute moves every path:
+on run Q1 the repaired and rerouted block read -146.7 ps of setup against
+-96.3 ps before. The database is therefore rewritten only when setup and hold
+both end no worse; the routed original stays beside it as
+``5_route_pre_eco.odb``.
 
-The final stage (``flow/final_pre.tcl``) swaps cells with slack to spare to a
-slower flavour on the extracted routed database (``flow/vt_recover.tcl``). The
-flavours share one layout, so the routing stands. A swap keeps 10 ps of setup
-slack on every path it touches, and setup, hold, slew and capacitance may end
-no worse than they started.
+The final stage (``flow/final_pre.tcl``) can swap cells with slack to spare to
+a slower flavour on the extracted routed database (``flow/vt_recover.tcl``,
+with ``PCU_VT_RECOVER=1``). A swap keeps 10 ps of setup slack on every path it
+touches, and setup, hold, slew and capacitance may end no worse than they
+started. The flavours' LEF views differ only in their threshold layers, yet on
+run Q3H the swapped database's wires came out changed in the written DEF, and
+sign-off found 23,583 M2 minimum-area violations, 4,047 M3 corner-spacing
+violations and 7 wires missing from the GDS that the same database without
+the swaps does not have. The recovery (12,440 cells, leakage at SS 2.52 to
+2.14 mW) is therefore left out by default until the cause is found.
 
 Power grid
 ----------

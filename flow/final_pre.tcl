@@ -19,11 +19,15 @@ foreach net [$pcu_block getNets] {
 puts "Net names: $pcu_renamed nets renamed apart from their cells"
 
 # LEAKAGE RECOVERY
-# Cells on paths with slack to spare go to a slower flavour on the routed database; the
-# flavours share one layout, so the routing stands.
-# PCU_SKIP_VT_RECOVER=1 leaves it out; a run that does so says it in its record.
-if {![info exists ::env(PCU_SKIP_VT_RECOVER)] || $::env(PCU_SKIP_VT_RECOVER) ne "1"} {
+# Cells on paths with slack to spare go to a slower flavour on the routed database
+# (flow/vt_recover.tcl). On run Q3H it swapped 12,440 cells and took leakage at SS from 2.52
+# to 2.14 mW with setup and hold no worse, but the swapped database's wires came out changed:
+# sign-off found 23,583 M2 minimum-area and 4,047 M3 corner-spacing violations, 7 wires
+# missing from the GDS and an LVS failure, none of which the same database without the
+# recovery has. Until that is understood the recovery runs only when PCU_VT_RECOVER=1 is
+# given, and a run that gives it says so in its record.
+if {[info exists ::env(PCU_VT_RECOVER)] && $::env(PCU_VT_RECOVER) eq "1"} {
   source $::env(PCU_FLOW_DIR)/vt_recover.tcl
 } else {
-  puts "Vt recovery: left out (PCU_SKIP_VT_RECOVER=1)"
+  puts "Vt recovery: left out (PCU_VT_RECOVER is not 1)"
 }
