@@ -10,57 +10,64 @@ port after each pass. It is a flat ASAP7 block timed at 1.125 GHz, with
 eight SRAM macros, placed 64 times on the chip between the particle cache
 (north) and the integration unit (south).
 
-![routed layout, run P2](runs/r08_route.png)
+![routed layout, run Q3H](runs/r09_route.png)
 
-Routed layout of run P2 (`runs/r08_branch_balance.rst`), drawn from its GDS
-by `flow/layout_png.py`: the four north macros in two pairs beside the force
-pipes, the four banks along the south edge between them; the M8 and M9
+Routed layout of run Q3H (`runs/r09_gates_and_routing.rst`), drawn from its
+GDS by `flow/layout_png.py`: the four north macros in two pairs beside the
+force pipes, the four banks along the south edge between them; the M8 and M9
 supply straps cover half of the picture.
 
 ## Targets and results
 
 Figures are from the RTL of commit 80240fc; each names its run under `runs/`
-or the sign-off run that gave it. Run P2 is run P1's placement (commit
-4cc2d64, run N's synthesis) with the clock tree and routing of commit
-412bf74; its detailed routing was cut at four iterations on the command line
-and its final stage left the leakage recovery out. "Sign-off P2" is
-`signoff run signoff/pcu.toml -D flow=flow_p2s --record` on run P2's final
-database, recorded in `runs/signoff.csv`.
+or the sign-off run that gave it. Run Q3H is run P1's synthesis and floorplan
+placed, clocked and globally routed with the flow of commit c0d7b83 (run Q3),
+then given the hold-cell step of `flow/grt_hold.tcl` (commit 2707588, run in
+a session of its own), routed to no violations and finished without leakage
+recovery. Run Q4 repeats run Q3's global routing and everything after it with
+the committed flow, the step inside the global-routing stage. "Sign-off Q3H"
+is `signoff run signoff/pcu.toml -D flow=flow_q3hs --record` on run Q3H's
+final database, recorded in `runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | -10.0 ps after the tree; -51.4 ps at global route after repair; routed and extracted, `func` SS -96.1 ps, TNS -11.3 ns on 430 of 17,965 endpoints; TT +86.7 ps, FF +192.8 ps | run P2, sign-off P2 |
-| hold | met at FF with 8 ps uncertainty | `func` and `shift` FF -19.5 ps on 123 endpoints (lane sums into the scatter); `shift` SS +14.6 ps | sign-off P2 |
-| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off P2 |
-| cells | about 50,000 | 61,525 at synthesis; 70,898 in the final database | sign-off P2, `make utilization` on run P2 |
-| pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes) | sign-off P2, bench `case=workload` |
-| survivors of the coarse test | 25% to 26% | 25.51% | sign-off P2 |
-| utilization | 54% at the floorplan | 54.3% at the floorplan, 55% placed, 60% after the tree, 60.8% final | runs P1 and P2, `make utilization` |
-| outline | 5:1 | 338.85 x 67.77 um (5.00:1) | run P2 |
-| scan | full scan, chains of at most about 600 | 24 chains, longest 380, all flush on the final netlist | `make scan-flush` on run P2 |
-| Vt mix | at least 32% RVT, at most 28% SLVT | 54.4% RVT, 21.5% LVT, 24.1% SLVT (no leakage recovery) | `make vt-mix` on run P2 |
-| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | `clk_core` port registers 45.4 ps from the mean at SS, 1 of 151 beyond (the core reset synchronizer); all registers spread over 188.6 ps, the scatter alone 178.1 ps; `clk_reg` 4.5 ps | sign-off P2, `make clock-report` on run P2 |
-| clock slew | 60 ps at TT | 142.9 ps on 109 register clock pins of the scatter | sign-off P2 |
-| static IR drop | 3% per rail | VDD 3.20% (22.4 mV) at bank 3; VSS within 3% | sign-off P2 |
-| power | at the workload's activity | 74.9 mW | sign-off P2 |
-| routing, DRC, LVS | clean | 636 routing violations left after four iterations, most at the compactor's east end; 13 DRC markers and 41 LVS shorts there | run P2, sign-off P2 |
-| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off P2 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor of the second draw is recorded by the command with its location | sign-off P2 |
-| coverage | 90% lines and branches | 100% lines (732 of 732), 99.7% branches (291 of 292) | sign-off P2 |
+| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | -1.0 ps after the tree (run Q3); -41.5 ps at global route after the hold-cell step; routed and extracted, `func` SS -54.6 ps, TNS -1.68 ns on 96 of 17,970 endpoints (the scatter); TT +121.3 ps, FF +183.0 ps | sign-off Q3H |
+| hold | met at FF with 8 ps uncertainty | `func` met at SS, TT and FF (FF +1.7 ps); `shift` one scan input (scan_in[15]) -8.3 ps at SS, -3.1 ps at TT, -0.1 ps at FF | sign-off Q3H |
+| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off Q3H |
+| cells | about 50,000 | 61,525 at synthesis; 68,521 in the final database | sign-off Q3H |
+| pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes) | sign-off Q3H, bench `case=workload` |
+| survivors of the coarse test | 25% to 26% | 25.51% | sign-off Q3H |
+| utilization | 54% at the floorplan | 53.8% at the floorplan, 59.8% final | run Q3H, `make utilization` |
+| outline | 5:1 | 338.85 x 67.77 um (5.00:1) | run Q3H |
+| scan | full scan, chains of at most about 600 | 24 chains, longest 389, all flush on the final netlist | `make scan-flush` on run Q3H |
+| Vt mix | at least 32% RVT, at most 28% SLVT | 54.2% RVT, 21.5% LVT, 24.3% SLVT (no leakage recovery) | `make vt-mix` on run Q3H |
+| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | pass: `clk_core` port registers at most 28.6 ps from the mean at SS; all `clk_core` registers within 65.9 ps | `make clock-report` on run Q3H; sign-off Q3H |
+| clock slew | 60 ps at TT | 94.2 ps on 21 register clock pins (the scatter's bank B value registers) | sign-off Q3H |
+| static IR drop | 3% per rail | VDD 3.19% (22.3 mV) at bank 3; VSS within 3% | sign-off Q3H |
+| power | at the workload's activity | 73.7 mW | sign-off Q3H |
+| routing, DRC, LVS | clean | clean: no routing violations after six iterations, DRC and LVS pass | run Q3H, sign-off Q3H |
+| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off Q3H |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor of the second draw is recorded by the command with its location | sign-off Q3H |
+| coverage | 90% lines and branches | 100% lines (732 of 732), 99.7% branches (291 of 292) | sign-off Q3H |
 
-The design is not signed off. Sign-off P2 ended SIGNOFF OPEN: 21 checks
-pass, and routing, ir, drc, lvs, slack, clocks and electrical are open in
-`signoff/pending`. Against sign-off N (run N, `runs/r07_routing.rst`), the
-clock branches balanced after the tree and the scan chains made again by
-clock leaf cut the hold buffers from 5,131 to about 2,830, the worst setup
-miss from -186.7 to -96.1 ps, the shift-mode hold miss from -89.7 ps to
--19.5 ps, the port registers beyond the skew window from 39 to 1, and the
-routing violations after four iterations from 1,899 to 704; the denser M8
-and M9 mesh cut the static drop from 5.1% and 8.5% to 3.2% and under 3%.
-The RTL is not frozen: the worst setup endpoint at global routing, the force
-pipes' cutoff compare, may call for an RTL change, and the outline follows
-the synthesized area until the freeze. `make ci` passed on a clean clone of
-commit 4cc2d64 in 21 minutes.
+The design is not signed off. Sign-off Q3H ended SIGNOFF OPEN: 24 checks
+pass, among them routing, drc and lvs for the first time, and slack, clocks,
+ir and electrical are open in `signoff/pending`. Against sign-off P2, clock
+gates placed among their registers before the trunk (and split where their
+registers span more than 60 um), the SRAM clock pins on buffers of their own
+and the synthesis buffers swapped from delay cells took the register clock
+spread from 188.6 to 65.9 ps and the port registers into their window; the
+layer reductions at global routing took detailed routing from about three
+hours without finishing to 32 minutes and no violations; taking hold cells
+off failing setup paths after global routing took setup at sign-off from
+-96.1 ps (TNS -11.3 ns) to -54.6 ps (TNS -1.68 ns). The leakage recovery ran
+on run Q3H (leakage at SS 2.52 to 2.14 mW) but left the routed database with
+changed wires that sign-off's routing, DRC and LVS checks reject, so it is
+off by default and the final database is not leakage-recovered. The RTL is
+not frozen: pipe B's cutoff compare (`cutoff_sq` from the stream near the
+center, -14.2 ps) and pipe B's group to the scatter's lane selects (-50.7 ps)
+still miss across the block's width, and a copy of the operand or a relay
+register beside the pipe would be RTL changes.
 
 ## Layout of the repository
 
@@ -106,26 +113,23 @@ project's own checks), `make xcheck`, `make scan-flush`, `make vt-mix`,
 
 The open items of the sign-off stand in `signoff/pending`. Beyond them:
 
-- Detailed routing does not converge within a session: run P1 went from
-  24,850 violations to 2 in 39 iterations (two hours on 12 threads, the last
-  ones on one tile at a time) and was stopped in its 46th iteration, still at 2;
-  run P2, on which the last sign-off ran, was cut at four iterations
-  (`runs/r08_branch_balance.rst`).
-- The scatter's clock gates b11 to b13 clock registers spread over 150 um,
-  under the half-core span at which a gate is split; their routed leaves come
-  100 to 150 ps later than the branch balance estimated at placement, which
-  gives most of the remaining register skew (178 ps in the scatter), the
-  clock slew misses and the worst setup path (run P2). Splitting such gates
-  at a smaller span, or balancing on global-route parasitics, is next.
+- Setup (sign-off Q3H, -54.6 ps at SS): the scatter's index registers to its
+  bank value registers (gate a12's leaf clocked about 40 ps after gate a13's,
+  and two long wires on weak gates), the scatter's west relays to the lanes
+  (-51.0 ps), pipe B's group to the lane selects (-50.7 ps) and pipe B's
+  cutoff compare (-14.2 ps).
+- Leakage recovery (`flow/vt_recover.tcl`, `PCU_VT_RECOVER=1`) changes the
+  routed wires in the written database (run Q3H); the cause is not found, so
+  the final database is not leakage-recovered.
+- The post-route stage (`make eco`) reroutes the whole block, which moves
+  every path: on run Q1 it made setup worse (-96.3 to -146.7 ps), and the
+  stage now keeps the routed original in that case. Routing only the changed
+  nets failed (2.1 million violations after the first iteration on run P2's
+  database).
+- Static drop on VDD is 3.19% against 3%, at bank 3; the grid over the banks
+  needs more metal, which changes the floorplan stage.
+- Clock slew at TT is 94.2 ps on 21 register clock pins against 60 ps.
 - The RTL is not frozen (see above), so the outline is not yet fixed.
-- The cutoff compare of each force pipe (`v4`) takes its `cutoff_sq` operand
-  from the stream near the center of the block, through a ripple compare;
-  it is the worst setup endpoint at global routing in runs P1 and P2. A copy
-  of the operand beside each pipe would need a proof that the setting is
-  steady while pairs are in the pipe.
-- Hold repair puts HB delay cells on paths that are also setup-critical
-  (108 and 140 ps at SS on a table address in run P1), since the flow's
-  hold repair may use them; buffers would cost less at SS.
-- Leakage recovery (`flow/vt_recover.tcl`) is in the final stage but has not
-  yet finished on a routed database of this block.
-- The post-route stage (`make eco`) has run only on a small block.
+- Run Q3H's hold-cell step ran in a session of its own on run Q3's
+  global-routed database; run Q4 repeats it inside the global-routing stage
+  of the committed flow (`runs/r09_gates_and_routing.rst`).
