@@ -263,6 +263,27 @@ drive about 23 fF of wire on the path. The last two rows cross half the block
 from one register; a copy of ``cutoff_sq`` beside each pipe, or a relay
 register, would be an RTL change, so the RTL is not frozen.
 
+Run Q4: the committed flow from run Q3's tree
+---------------------------------------------
+
+Run Q4 (commit 2707588) took run Q3's tree database through global routing,
+this time with ``flow/grt_hold.tcl`` inside the stage as
+``POST_GLOBAL_ROUTE_TCL``. The step printed the same figures as in run Q3H
+(setup -72.6 to -41.5 ps, 12 cells out, 27 in, hold +10.0 ps). Detailed
+routing, 8 threads, 32 minutes, no violations after iteration 6::
+
+    iteration      0       1      2     3    4    5    6
+    violations  19,165  2,652  1,731   30   22    5    0
+
+``signoff run signoff/pcu.toml -D flow=flow_q4 --out build/so_q4 -j 8`` (no
+leakage recovery, not recorded): SIGNOFF OPEN, 25 passed, record among them
+(its figures within the tolerances of sign-off Q3H's); open slack (setup SS
+-55.1 ps, TNS -1.71 ns on 99 endpoints; the same scan input -8.5 ps in
+``shift`` at SS), clocks (slew 94.6 ps at TT, 21 pins), ir (VDD 3.19%),
+electrical (344 slew pins at SS, and one output buffer at 23.14 fF against
+23.04 fF at every corner). TT +121.9 ps, FF +184.3 ps; ``func`` hold at FF
++2.7 ps.
+
 What failed or went unchecked: run Q2 was stopped in detailed routing; run
 Q3's own final stage and sign-off were stopped in favour of run Q3H; run
 Q3H's hold-cell step ran in a session of its own, not inside the

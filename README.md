@@ -131,5 +131,8 @@ The open items of the sign-off stand in `signoff/pending`. Beyond them:
 - Clock slew at TT is 94.2 ps on 21 register clock pins against 60 ps.
 - The RTL is not frozen (see above), so the outline is not yet fixed.
 - Run Q3H's hold-cell step ran in a session of its own on run Q3's
-  global-routed database; run Q4 repeats it inside the global-routing stage
-  of the committed flow (`runs/r09_gates_and_routing.rst`).
+  global-routed database; run Q4 repeated run Q3's global routing and
+  everything after it with the committed flow, the step inside the stage,
+  and its sign-off (SIGNOFF OPEN, 25 passed, setup -55.1 ps) matched sign-off
+  Q3H's recorded figures (`runs/r09_gates_and_routing.rst`). No clean rebuild
+  from synthesis has run on the committed flow in this state.
