@@ -287,6 +287,7 @@ electrical (344 slew pins at SS, and one output buffer at 23.14 fF against
 What failed or went unchecked: run Q2 was stopped in detailed routing; run
 Q3's own final stage and sign-off were stopped in favour of run Q3H; run
 Q3H's hold-cell step ran in a session of its own, not inside the
-global-routing stage (run Q4 repeats it inside); the post-route stage made
-run Q1 worse and is not part of run Q3H; the leakage recovery is not in the
-final database.
+global-routing stage (run Q4 repeats it inside and ends within 0.5 ps of run
+Q3H at sign-off); the post-route stage made run Q1 worse and is not part of
+run Q3H; the leakage recovery is not in the final database; no run rebuilt
+the block from synthesis with the committed flow in this state.
