@@ -58,9 +58,10 @@ registers span more than 60 um), the SRAM clock pins on buffers of their own
 and the synthesis buffers swapped from delay cells took the register clock
 spread from 188.6 to 65.9 ps and the port registers into their window; the
 layer reductions at global routing took detailed routing from about three
-hours without finishing to 32 minutes and no violations; taking hold cells
-off failing setup paths after global routing took setup at sign-off from
--96.1 ps (TNS -11.3 ns) to -54.6 ps (TNS -1.68 ns). The leakage recovery ran
+hours without finishing to 32 minutes and no violations. With these and the
+step that takes hold cells off failing setup paths after global routing
+(-72.6 to -41.5 ps there), setup at sign-off went from -96.1 ps (TNS
+-11.3 ns) to -54.6 ps (TNS -1.68 ns). The leakage recovery ran
 on run Q3H (leakage at SS 2.52 to 2.14 mW) but left the routed database with
 changed wires that sign-off's routing, DRC and LVS checks reject, so it is
 off by default and the final database is not leakage-recovered. The RTL is
