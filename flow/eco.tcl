@@ -174,6 +174,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# OpenRCX re-encodes the wires of the database that it extracts (run Q3H's final database
+# failed sign-off's routing, DRC and LVS checks for that reason), so the routed block is
+# written before it is extracted, and that copy is the one kept.
+set rerouted $::env(RESULTS_DIR)/5_4_eco_rerouted.odb
+orfs_write_db $rerouted
 eco_extract after
 set after [eco_timing]
 puts "ECO: before, [eco_format $before]"
@@ -185,7 +190,7 @@ puts "ECO: after, [eco_format $after]"
 # -96.3 ps before, and the routed original stood.
 if {[dict get $after setup_wns] < [dict get $before setup_wns] ||
     [dict get $after hold_wns] < min(0.0, [dict get $before hold_wns])} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_rejected.odb
+  file rename -force $rerouted $::env(RESULTS_DIR)/5_4_eco_rejected.odb
   puts "ECO: the rerouted block is worse than the routed original, which stands (5_4_eco_rejected.odb kept)"
   puts "ECO: [expr {[clock seconds] - $start_time}] s"
   exit
@@ -195,7 +200,7 @@ set original $::env(RESULTS_DIR)/5_route_pre_eco.odb
 if {![file exists $original]} {
   file copy $::env(RESULTS_DIR)/5_route.odb $original
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file rename -force $rerouted $::env(RESULTS_DIR)/5_route.odb
 puts "ECO: [expr {[clock seconds] - $start_time}] s"
 # The flow's run target reported an error after the last line of the script when it ended
 # without an exit (run Q1E), although the database had been written.

@@ -24,8 +24,11 @@ puts "Net names: $pcu_renamed nets renamed apart from their cells"
 # to 2.14 mW with setup and hold no worse, but the swapped database's wires came out changed:
 # sign-off found 23,583 M2 minimum-area and 4,047 M3 corner-spacing violations, 7 wires
 # missing from the GDS and an LVS failure, none of which the same database without the
-# recovery has. Until that is understood the recovery runs only when PCU_VT_RECOVER=1 is
-# given, and a run that gives it says so in its record.
+# recovery has. The cause was the in-session extraction that the recovery ran before the
+# flow wrote the database: OpenRCX re-encodes the wires it extracts (the same changed wires
+# after extract_parasitics alone on run Q3H's database). The recovery now extracts in a
+# session of its own; until a recovered database has passed sign-off it runs only when
+# PCU_VT_RECOVER=1 is given, and a run that gives it says so in its record.
 if {[info exists ::env(PCU_VT_RECOVER)] && $::env(PCU_VT_RECOVER) eq "1"} {
   source $::env(PCU_FLOW_DIR)/vt_recover.tcl
 } else {

@@ -185,20 +185,32 @@ if {$parasitics eq "placement"} {
     utl::error FLW 918 "Vt recovery: [llength $open] of $signals signal nets have no wires, such as [lindex $open 0]"
   }
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  # write_spef only warns when it has nothing to write, so an old file is removed first.
+  # OpenRCX re-encodes the wires of the database that it extracts: on run Q3H the final
+  # database, written after an extraction in this session, gave one net a chain of vias and
+  # short M2 and M3 segments, and sign-off found 23,583 M2 minimum-area violations. The
+  # database is therefore written as it stands and extracted in a session of its own.
   set spef $::env(OBJECTS_DIR)/6_vt_recover.spef
-  file delete -force $spef
-  write_spef $spef
+  set copy $::env(OBJECTS_DIR)/6_vt_recover_extract.odb
+  set script $::env(OBJECTS_DIR)/6_vt_recover_extract.tcl
+  # write_spef only warns when it has nothing to write, so an old file is removed first.
+  file delete -force $spef $copy
+  write_db $copy
+  set stream [open $script w]
+  puts $stream [list read_db $copy]
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $stream [list write_spef $spef]
+  close $stream
+  if {[catch { exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >& $::env(OBJECTS_DIR)/6_vt_recover_extract.log } message]} {
+    utl::error FLW 947 "Vt recovery: the extraction session failed ($message), see 6_vt_recover_extract.log"
+  }
   if {![file exists $spef] || [file size $spef] == 0} {
     utl::error FLW 912 "Vt recovery: no parasitics in $spef"
   }
+  file delete -force $copy
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-  # The database is written before the final extraction, so its own copy is removed.
-  $block destroyParasitics [$block getNets]
 } else {
   utl::error FLW 913 "Vt recovery: PCU_RECOVER_PARASITICS is '$parasitics', not placement or extraction"
 }
