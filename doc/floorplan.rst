@@ -217,8 +217,12 @@ started. The flavours' LEF views differ only in their threshold layers, yet on
 run Q3H the swapped database's wires came out changed in the written DEF, and
 sign-off found 23,583 M2 minimum-area violations, 4,047 M3 corner-spacing
 violations and 7 wires missing from the GDS that the same database without
-the swaps does not have. The recovery (12,440 cells, leakage at SS 2.52 to
-2.14 mW) is therefore left out by default until the cause is found.
+the swaps does not have. The cause was the extraction that the recovery ran
+in the stage's own session before the database was written: OpenRCX
+re-encodes the wires that it extracts. The recovery now extracts in a session
+of its own, and it stays opt-in until a recovered database has passed
+sign-off's layout checks (on run Q3H it swapped 12,440 cells and took leakage
+at SS from 2.52 to 2.14 mW).
 
 Power grid
 ----------

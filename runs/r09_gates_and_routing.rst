@@ -202,9 +202,16 @@ violations, 7 wires, vias or pins of the database missing from the GDS. The
 same database without the recovery has none of them. The two final DEF files
 give the same net different wires (net ``_000_``: a chain of vias and short
 M2 and M3 segments after the recovery, plain M2 and M3 segments without it),
-although the flavours' LEF views differ only in their threshold layers. The
-cause is not found; the recovery now runs only with ``PCU_VT_RECOVER=1``
-(commit b2b0a00). That sign-off run was recorded; the recording was then
+although the flavours' LEF views differ only in their threshold layers; a
+single swap on run Q3H's database left that net's wires unchanged. The
+recovery had extracted the routed database in its own session before the flow
+wrote it, and ``extract_parasitics`` alone on run Q3H's database gives net
+``_000_`` the same changed wires: OpenRCX re-encodes the wires that it
+extracts. The recovery now runs only with ``PCU_VT_RECOVER=1`` (commit
+b2b0a00) and extracts in a session of its own (commit 1c8667c), which read
+the same parasitics (setup -54.64 ps, hold +0.79 ps, 817 drivers without
+parasitics, as before); the post-route stage now writes its rerouted block
+before it extracts it. That sign-off run was recorded; the recording was then
 replaced by sign-off Q3H below.
 
 Sign-off Q3H: ``signoff run signoff/pcu.toml -D flow=flow_q3hs --out
