@@ -63,8 +63,10 @@ step that takes hold cells off failing setup paths after global routing
 (-72.6 to -41.5 ps there), setup at sign-off went from -96.1 ps (TNS
 -11.3 ns) to -54.6 ps (TNS -1.68 ns). The leakage recovery ran
 on run Q3H (leakage at SS 2.52 to 2.14 mW) but left the routed database with
-changed wires that sign-off's routing, DRC and LVS checks reject, so it is
-off by default and the final database is not leakage-recovered. The RTL is
+changed wires that sign-off's routing, DRC and LVS checks reject: its
+extraction in the stage's own session re-encodes the wires. It now extracts
+in a session of its own and is off by default until a recovered database
+passes sign-off, so the final database is not leakage-recovered. The RTL is
 not frozen: pipe B's cutoff compare (`cutoff_sq` from the stream near the
 center, -14.2 ps) and pipe B's group to the scatter's lane selects (-50.7 ps)
 still miss across the block's width, and a copy of the operand or a relay
@@ -119,9 +121,11 @@ The open items of the sign-off stand in `signoff/pending`. Beyond them:
   and two long wires on weak gates), the scatter's west relays to the lanes
   (-51.0 ps), pipe B's group to the lane selects (-50.7 ps) and pipe B's
   cutoff compare (-14.2 ps).
-- Leakage recovery (`flow/vt_recover.tcl`, `PCU_VT_RECOVER=1`) changes the
-  routed wires in the written database (run Q3H); the cause is not found, so
-  the final database is not leakage-recovered.
+- Leakage recovery (`flow/vt_recover.tcl`, `PCU_VT_RECOVER=1`) changed the
+  routed wires in the written database on run Q3H through its in-session
+  extraction; it now extracts in a session of its own, and no recovered
+  database has yet passed sign-off, so the final database is not
+  leakage-recovered.
 - The post-route stage (`make eco`) reroutes the whole block, which moves
   every path: on run Q1 it made setup worse (-96.3 to -146.7 ps), and the
   stage now keeps the routed original in that case. Routing only the changed
