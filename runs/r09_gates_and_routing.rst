@@ -216,8 +216,8 @@ replaced by sign-off Q3H below.
 
 Sign-off Q3H: ``signoff run signoff/pcu.toml -D flow=flow_q3hs --out
 build/so_q3hs --record -j 7`` (run Q3H's final database without leakage
-recovery), recorded in ``runs/signoff.csv``, 17 minutes; excerpt in
-``r09_signoff.txt``, picture ``r09_route.png``. Verdict SIGNOFF OPEN: 24
+recovery), 17 minutes; its recording was later replaced by sign-off Q3HV
+below. Verdict SIGNOFF OPEN: 24
 checks passed, routing, drc and lvs among them; slack, clocks, ir and
 electrical are open in ``signoff/pending``; frozen, antenna, rebuilt, levels,
 faults and record not applicable (record wrote its figures).
@@ -270,6 +270,22 @@ drive about 23 fF of wire on the path. The last two rows cross half the block
 from one register; a copy of ``cutoff_sq`` beside each pipe, or a relay
 register, would be an RTL change, so the RTL is not frozen.
 
+Sign-off Q3HV: the leakage-recovered database
+----------------------------------------------
+
+With the extraction in a session of its own (commit 1c8667c), the final stage
+ran again on run Q3H's routed database with ``PCU_VT_RECOVER=1``
+(``flow_vtt``, 4 threads): the same 12,440 swaps in 59 batches, setup -54.64
+to -54.50 ps and hold +0.79 to +2.16 ps by the flow's extraction, leakage at
+SS 2.519 to 2.143 mW. ``signoff run signoff/pcu.toml -D flow=flow_vtt --out
+build/so_vtt --record -j 14``, 6 minutes, recorded in ``runs/signoff.csv``;
+excerpt in ``r09_signoff.txt``, picture ``r09_route.png`` (from this GDS).
+Verdict SIGNOFF OPEN: 24 passed, routing, drc and lvs among them; open slack
+(setup SS -54.5 ps, TNS -1.66 ns on 96 endpoints; hold met in both modes at
+every corner, ``shift`` SS +0.5 ps), clocks (slew 93.0 ps at TT, 21 pins),
+ir (VDD 3.18%), electrical (364 slew pins at SS); power 73.4 mW. ``make
+vt-mix`` on ``flow_vtt``: RVT 72.4%, LVT 9.1%, SLVT 18.5%, pass.
+
 Run Q4: the committed flow from run Q3's tree
 ---------------------------------------------
 
@@ -296,5 +312,6 @@ Q3's own final stage and sign-off were stopped in favour of run Q3H; run
 Q3H's hold-cell step ran in a session of its own, not inside the
 global-routing stage (run Q4 repeats it inside and ends within 0.5 ps of run
 Q3H at sign-off); the post-route stage made run Q1 worse and is not part of
-run Q3H; the leakage recovery is not in the final database; no run rebuilt
+run Q3H; the leakage recovery of record ran with ``PCU_VT_RECOVER=1`` given
+on the command line, and ``make signoff`` leaves it out; no run rebuilt
 the block from synthesis with the committed flow in this state.

@@ -100,10 +100,10 @@ on the placed database. Area is standard-cell area without macros.
      - ``r08_branch_balance.rst``
    * - r09
      - 790dcd9 (Q1, Q1E), c0d7b83 (Q3), 2707588 (Q3H, Q4)
-     - detailed route to no violations (Q1, Q3H), post-route stage (Q1E), final database with leakage recovery and whole sign-off runs (Q1, Q3H)
-     - -10.7 (Q1), -1.0 (Q3), after the tree; -57.4 (Q1), -72.6 (Q3), -41.5 (Q3H), global route; -96.3 (Q1), -54.6 (Q3H), sign-off
-     - -2.77 (Q1), -0.82 (Q3), -0.32 (Q3H), global route; -7.0 (Q1), -1.68 (Q3H), sign-off
-     - -4.2 (Q1, sign-off); met in ``func``, -8.3 on one scan input in ``shift`` (Q3H, sign-off)
+     - detailed route to no violations (Q1, Q3H, Q4), post-route stage (Q1E), final database with leakage recovery (Q3HV) and whole sign-off runs (Q1, Q3H, Q3HV, Q4)
+     - -10.7 (Q1), -1.0 (Q3), after the tree; -57.4 (Q1), -72.6 (Q3), -41.5 (Q3H), global route; -96.3 (Q1), -54.6 (Q3H), -54.5 (Q3HV), -55.1 (Q4), sign-off
+     - -2.77 (Q1), -0.82 (Q3), -0.32 (Q3H), global route; -7.0 (Q1), -1.68 (Q3H), -1.66 (Q3HV), sign-off
+     - -4.2 (Q1, sign-off); met in ``func``, -8.3 on one scan input in ``shift`` (Q3H, sign-off); met everywhere (Q3HV)
      - 0 (Q1, Q3, Q3H)
      - 0 (Q1 after 8 iterations, Q3H after 6); DRC and LVS clean
      - 9,880 (Q1), 9,876 (Q3H), final

@@ -8,12 +8,12 @@ pcu,core_area_um2,22086.7
 pcu,die_area_um2,22963.9
 pcu,excepted_endpoints,1699
 pcu,exceptions,25
-pcu,hold_slack_ns,-0.008304
+pcu,hold_slack_ns,0.00046
 pcu,max_delays_ns,0.8889
 pcu,pair_tests_per_lane,0.911667
 pcu,period_ns,0.8889
-pcu,power_mw,73.7485
-pcu,setup_slack_ns,-0.054641
+pcu,power_mw,73.4234
+pcu,setup_slack_ns,-0.0545
 pcu,synth_cells,61525
 pcu,timed_endpoints,36202
 pcu,wire_length_um,578513

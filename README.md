@@ -26,13 +26,15 @@ then given the hold-cell step of `flow/grt_hold.tcl` (commit 2707588, run in
 a session of its own), routed to no violations and finished without leakage
 recovery. Run Q4 repeats run Q3's global routing and everything after it with
 the committed flow, the step inside the global-routing stage. "Sign-off Q3H"
-is `signoff run signoff/pcu.toml -D flow=flow_q3hs --record` on run Q3H's
-final database, recorded in `runs/signoff.csv`.
+is `signoff run signoff/pcu.toml -D flow=flow_q3hs` on run Q3H's final
+database; "sign-off Q3HV" is the same on run Q3H's routed database finished
+with leakage recovery (`PCU_VT_RECOVER=1`, commit 1c8667c, `flow_vtt`), the
+final database of record, recorded in `runs/signoff.csv`.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | -1.0 ps after the tree (run Q3); -41.5 ps at global route after the hold-cell step; routed and extracted, `func` SS -54.6 ps, TNS -1.68 ns on 96 of 17,970 endpoints (the scatter); TT +121.3 ps, FF +183.0 ps | sign-off Q3H |
-| hold | met at FF with 8 ps uncertainty | `func` met at SS, TT and FF (FF +1.7 ps); `shift` one scan input (scan_in[15]) -8.3 ps at SS, -3.1 ps at TT, -0.1 ps at FF | sign-off Q3H |
+| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | -1.0 ps after the tree (run Q3); -41.5 ps at global route after the hold-cell step; routed and extracted, `func` SS -54.5 ps, TNS -1.66 ns on 96 of 17,970 endpoints (the scatter); TT +121.6 ps, FF +183.7 ps | sign-off Q3HV |
+| hold | met at FF with 8 ps uncertainty | met in both modes at every corner (`func` FF +2.2 ps, `shift` SS +0.5 ps); without the recovery one scan input missed by 8.3 ps in `shift` at SS (sign-off Q3H) | sign-off Q3HV |
 | clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off Q3H |
 | cells | about 50,000 | 61,525 at synthesis; 68,521 in the final database | sign-off Q3H |
 | pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes) | sign-off Q3H, bench `case=workload` |
@@ -40,17 +42,17 @@ final database, recorded in `runs/signoff.csv`.
 | utilization | 54% at the floorplan | 53.8% at the floorplan, 59.8% final | run Q3H, `make utilization` |
 | outline | 5:1 | 338.85 x 67.77 um (5.00:1) | run Q3H |
 | scan | full scan, chains of at most about 600 | 24 chains, longest 389, all flush on the final netlist | `make scan-flush` on run Q3H |
-| Vt mix | at least 32% RVT, at most 28% SLVT | 54.2% RVT, 21.5% LVT, 24.3% SLVT (no leakage recovery) | `make vt-mix` on run Q3H |
+| Vt mix | at least 32% RVT, at most 28% SLVT | 72.4% RVT, 9.1% LVT, 18.5% SLVT after the leakage recovery (12,440 cells swapped; leakage at SS 2.52 to 2.14 mW by the flow's estimate); 54.2%, 21.5%, 24.3% before | `make vt-mix` on `flow_vtt` and `flow_q3hs` |
 | clock skew at port registers | within 5% of the period (44.4 ps) of the mean | pass: `clk_core` port registers at most 28.6 ps from the mean at SS; all `clk_core` registers within 65.9 ps | `make clock-report` on run Q3H; sign-off Q3H |
-| clock slew | 60 ps at TT | 94.2 ps on 21 register clock pins (the scatter's bank B value registers) | sign-off Q3H |
-| static IR drop | 3% per rail | VDD 3.19% (22.3 mV) at bank 3; VSS within 3% | sign-off Q3H |
-| power | at the workload's activity | 73.7 mW | sign-off Q3H |
-| routing, DRC, LVS | clean | clean: no routing violations after six iterations, DRC and LVS pass | run Q3H, sign-off Q3H |
+| clock slew | 60 ps at TT | 93.0 ps on 21 register clock pins (the scatter's bank B value registers) | sign-off Q3HV |
+| static IR drop | 3% per rail | VDD 3.18% (22.3 mV) at bank 3; VSS within 3% | sign-off Q3HV |
+| power | at the workload's activity | 73.4 mW (73.7 mW before the leakage recovery) | sign-off Q3HV |
+| routing, DRC, LVS | clean | clean: no routing violations after six iterations, DRC and LVS pass | run Q3H, sign-offs Q3H and Q3HV |
 | function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off Q3H |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor of the second draw is recorded by the command with its location | sign-off Q3H |
 | coverage | 90% lines and branches | 100% lines (732 of 732), 99.7% branches (291 of 292) | sign-off Q3H |
 
-The design is not signed off. Sign-off Q3H ended SIGNOFF OPEN: 24 checks
+The design is not signed off. Sign-off Q3HV ended SIGNOFF OPEN: 24 checks
 pass, among them routing, drc and lvs for the first time, and slack, clocks,
 ir and electrical are open in `signoff/pending`. Against sign-off P2, clock
 gates placed among their registers before the trunk (and split where their
@@ -61,12 +63,12 @@ layer reductions at global routing took detailed routing from about three
 hours without finishing to 32 minutes and no violations. With these and the
 step that takes hold cells off failing setup paths after global routing
 (-72.6 to -41.5 ps there), setup at sign-off went from -96.1 ps (TNS
--11.3 ns) to -54.6 ps (TNS -1.68 ns). The leakage recovery ran
-on run Q3H (leakage at SS 2.52 to 2.14 mW) but left the routed database with
-changed wires that sign-off's routing, DRC and LVS checks reject: its
-extraction in the stage's own session re-encodes the wires. It now extracts
-in a session of its own and is off by default until a recovered database
-passes sign-off, so the final database is not leakage-recovered. The RTL is
+-11.3 ns) to -54.5 ps (TNS -1.66 ns). The leakage recovery's first run on run
+Q3H left the routed database with changed wires that sign-off's routing, DRC
+and LVS checks rejected: its extraction in the stage's own session
+re-encoded the wires. Extracting in a session of its own, it gave the final
+database of record, which passes them. It is still off unless
+`PCU_VT_RECOVER=1` is given. The RTL is
 not frozen: pipe B's cutoff compare (`cutoff_sq` from the stream near the
 center, -14.2 ps) and pipe B's group to the scatter's lane selects (-50.7 ps)
 still miss across the block's width, and a copy of the operand or a relay
@@ -121,11 +123,9 @@ The open items of the sign-off stand in `signoff/pending`. Beyond them:
   and two long wires on weak gates), the scatter's west relays to the lanes
   (-51.0 ps), pipe B's group to the lane selects (-50.7 ps) and pipe B's
   cutoff compare (-14.2 ps).
-- Leakage recovery (`flow/vt_recover.tcl`, `PCU_VT_RECOVER=1`) changed the
-  routed wires in the written database on run Q3H through its in-session
-  extraction; it now extracts in a session of its own, and no recovered
-  database has yet passed sign-off, so the final database is not
-  leakage-recovered.
+- Leakage recovery (`flow/vt_recover.tcl`) runs only with
+  `PCU_VT_RECOVER=1`; the final database of record was made with it (28
+  minutes), and `make signoff` leaves it out unless the variable is given.
 - The post-route stage (`make eco`) reroutes the whole block, which moves
   every path: on run Q1 it made setup worse (-96.3 to -146.7 ps), and the
   stage now keeps the routed original in that case. Routing only the changed
