@@ -220,9 +220,9 @@ violations and 7 wires missing from the GDS that the same database without
 the swaps does not have. The cause was the extraction that the recovery ran
 in the stage's own session before the database was written: OpenRCX
 re-encodes the wires that it extracts. The recovery now extracts in a session
-of its own, and it stays opt-in until a recovered database has passed
-sign-off's layout checks (on run Q3H it swapped 12,440 cells and took leakage
-at SS from 2.52 to 2.14 mW).
+of its own; so run on run Q3H it swapped 12,440 cells, took leakage at SS
+from 2.52 to 2.14 mW, and the database passed sign-off's routing, DRC and LVS
+checks (sign-off Q3HV). It still runs only with ``PCU_VT_RECOVER=1``.
 
 Power grid
 ----------
