@@ -35,22 +35,22 @@ final database of record, recorded in `runs/signoff.csv`.
 |---|---|---|---|
 | clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | -1.0 ps after the tree (run Q3); -41.5 ps at global route after the hold-cell step; routed and extracted, `func` SS -54.5 ps, TNS -1.66 ns on 96 of 17,970 endpoints (the scatter); TT +121.6 ps, FF +183.7 ps | sign-off Q3HV |
 | hold | met at FF with 8 ps uncertainty | met in both modes at every corner (`func` FF +2.2 ps, `shift` SS +0.5 ps); without the recovery one scan input missed by 8.3 ps in `shift` at SS (sign-off Q3H) | sign-off Q3HV |
-| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off Q3H |
-| cells | about 50,000 | 61,525 at synthesis; 68,521 in the final database | sign-off Q3H |
-| pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes) | sign-off Q3H, bench `case=workload` |
-| survivors of the coarse test | 25% to 26% | 25.51% | sign-off Q3H |
-| utilization | 54% at the floorplan | 53.8% at the floorplan, 59.8% final | run Q3H, `make utilization` |
-| outline | 5:1 | 338.85 x 67.77 um (5.00:1) | run Q3H |
-| scan | full scan, chains of at most about 600 | 24 chains, longest 389, all flush on the final netlist | `make scan-flush` on run Q3H |
+| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off Q3HV |
+| cells | about 50,000 | 61,525 at synthesis; 68,521 in the final database | sign-off Q3HV |
+| pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes) | sign-off Q3HV, bench `case=workload` |
+| survivors of the coarse test | 25% to 26% | 25.51% | sign-off Q3HV |
+| utilization | 54% at the floorplan | 53.8% at the floorplan, 59.8% final | `make utilization` on `flow_vtt` (run Q3HV) |
+| outline | 5:1 | 338.85 x 67.77 um (5.00:1) | run Q3HV |
+| scan | full scan, chains of at most about 600 | 24 chains, longest 389, all flush on the final netlist | `make scan-flush` on `flow_vtt` (run Q3HV) |
 | Vt mix | at least 32% RVT, at most 28% SLVT | 72.4% RVT, 9.1% LVT, 18.5% SLVT after the leakage recovery (12,440 cells swapped; leakage at SS 2.52 to 2.14 mW by the flow's estimate); 54.2%, 21.5%, 24.3% before | `make vt-mix` on `flow_vtt` and `flow_q3hs` |
-| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | pass: `clk_core` port registers at most 28.6 ps from the mean at SS; all `clk_core` registers within 65.9 ps | `make clock-report` on run Q3H; sign-off Q3H |
+| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | pass: `clk_core` port registers at most 28.7 ps from the mean at SS; all `clk_core` registers within 66.0 ps | `make clock-report` on `flow_vtt` (run Q3HV); sign-off Q3HV |
 | clock slew | 60 ps at TT | 93.0 ps on 21 register clock pins (the scatter's bank B value registers) | sign-off Q3HV |
 | static IR drop | 3% per rail | VDD 3.18% (22.3 mV) at bank 3; VSS within 3% | sign-off Q3HV |
 | power | at the workload's activity | 73.4 mW (73.7 mW before the leakage recovery) | sign-off Q3HV |
-| routing, DRC, LVS | clean | clean: no routing violations after six iterations, DRC and LVS pass | run Q3H, sign-offs Q3H and Q3HV |
-| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off Q3H |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor of the second draw is recorded by the command with its location | sign-off Q3H |
-| coverage | 90% lines and branches | 100% lines (732 of 732), 99.7% branches (291 of 292) | sign-off Q3H |
+| routing, DRC, LVS | clean | clean: no routing violations after six iterations, DRC and LVS pass | run Q3H, sign-off Q3HV |
+| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off Q3HV |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor of the second draw is recorded by the command with its location | sign-off Q3HV |
+| coverage | 90% lines and branches | 100% lines (732 of 732), 99.7% branches (291 of 292) | sign-off Q3HV |
 
 The design is not signed off. Sign-off Q3HV ended SIGNOFF OPEN: 24 checks
 pass, among them routing, drc and lvs for the first time, and slack, clocks,
@@ -118,7 +118,7 @@ project's own checks), `make xcheck`, `make scan-flush`, `make vt-mix`,
 
 The open items of the sign-off stand in `signoff/pending`. Beyond them:
 
-- Setup (sign-off Q3H, -54.6 ps at SS): the scatter's index registers to its
+- Setup (sign-off Q3HV, -54.5 ps at SS, TNS -1.66 ns): the scatter's index registers to its
   bank value registers (gate a12's leaf clocked about 40 ps after gate a13's,
   and two long wires on weak gates), the scatter's west relays to the lanes
   (-51.0 ps), pipe B's group to the lane selects (-50.7 ps) and pipe B's
@@ -131,13 +131,16 @@ The open items of the sign-off stand in `signoff/pending`. Beyond them:
   stage now keeps the routed original in that case. Routing only the changed
   nets failed (2.1 million violations after the first iteration on run P2's
   database).
-- Static drop on VDD is 3.19% against 3%, at bank 3; the grid over the banks
+- Static drop on VDD is 3.18% against 3%, at bank 3 (sign-off Q3HV); the grid over the banks
   needs more metal, which changes the floorplan stage.
-- Clock slew at TT is 94.2 ps on 21 register clock pins against 60 ps.
+- Clock slew at TT is 93.0 ps on 21 register clock pins against 60 ps, and
+  364 data pins exceed the 320 ps slew limit at SS, the core reset
+  synchronizer's output buffer worst at 494.7 ps (sign-off Q3HV).
 - The RTL is not frozen (see above), so the outline is not yet fixed.
 - Run Q3H's hold-cell step ran in a session of its own on run Q3's
   global-routed database; run Q4 repeated run Q3's global routing and
   everything after it with the committed flow, the step inside the stage,
-  and its sign-off (SIGNOFF OPEN, 25 passed, setup -55.1 ps) matched sign-off
-  Q3H's recorded figures (`runs/r09_gates_and_routing.rst`). No clean rebuild
+  and its sign-off (SIGNOFF OPEN, 25 passed, setup -55.1 ps) matched the figures
+  that sign-off Q3H had recorded (`runs/r09_gates_and_routing.rst`). No clean rebuild
   from synthesis has run on the committed flow in this state.
+- `make ci` passed on a clean clone of commit 9c05091 in 14 minutes.
