@@ -284,7 +284,10 @@ Verdict SIGNOFF OPEN: 24 passed, routing, drc and lvs among them; open slack
 (setup SS -54.5 ps, TNS -1.66 ns on 96 endpoints; hold met in both modes at
 every corner, ``shift`` SS +0.5 ps), clocks (slew 93.0 ps at TT, 21 pins),
 ir (VDD 3.18%), electrical (364 slew pins at SS); power 73.4 mW. ``make
-vt-mix`` on ``flow_vtt``: RVT 72.4%, LVT 9.1%, SLVT 18.5%, pass.
+vt-mix`` on ``flow_vtt``: RVT 72.4%, LVT 9.1%, SLVT 18.5%, pass; ``make
+utilization`` 59.8%, 5.00:1, pass; ``make scan-flush`` 24 chains, longest 389,
+all flush; ``make clock-report`` pass, ``clk_core`` registers within 66.0 ps,
+port registers at most 28.7 ps from their mean.
 
 Run Q4: the committed flow from run Q3's tree
 ---------------------------------------------
