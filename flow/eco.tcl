@@ -66,13 +66,22 @@ proc eco_format {timing} {
     [dict get $timing hold_tns] [dict get $timing slew] [dict get $timing capacitance]
 }
 
-# Each signal net's pins with the place and master of each cell, and each cell's master and
-# place. A net whose entry changes through the repair and legalization loses its wires.
+# Each signal net's pins with the place and footprint of each cell, and each cell's footprint
+# and place. A net whose entry changes through the repair and legalization loses its wires.
+# The flavours of a cell share one footprint, whose pins they draw alike, so a flavour swap
+# keeps the wires: in run S2 flavour swaps of compactor scan flops took the wires of their
+# scan-enable nets, and detailed routing stopped on one scan-enable pin after another
+# without an access point (DRT-1231).
+proc eco_footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+  return $footprint
+}
+
 proc eco_net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [eco_footprint $inst] \
       [$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] { lappend pins [list port [$bterm getName]] }
@@ -86,7 +95,7 @@ proc eco_signatures {block} {
     dict set signatures net:[$net getName] [eco_net_signature $net]
   }
   foreach inst [$block getInsts] {
-    dict set signatures cell:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set signatures cell:[$inst getName] [list [eco_footprint $inst] [$inst getLocation]]
   }
   return $signatures
 }
@@ -97,17 +106,40 @@ estimate_parasitics -placement
 eco_extract $::env(RESULTS_DIR)/5_route.odb before
 set before [eco_timing]
 puts "ECO: before, [eco_format $before]"
-if {[dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0 &&
-    [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
-  puts "ECO: nothing to repair, 5_route.odb stands"
-  exit
-}
 
 set signatures [eco_signatures $block]
 remove_fillers
 set cells_before [llength [$block getInsts]]
 
 global_route -start_incremental
+
+# CLOCK
+source $::env(PCU_FLOW_DIR)/port_registers.tcl
+source $::env(PCU_FLOW_DIR)/clock_repair.tcl
+set port_registers [pcu_port_registers]
+pcu_port_clock_spread $port_registers
+set clock_changes [pcu_unskew_port_registers $port_registers]
+# One pass: each part of a split net is estimated from placement, and a second pass in the
+# same session split the same parts again at the slew read before the first.
+if {[pcu_split_clock_nets 100 55]} {
+  incr clock_changes
+  estimate_parasitics -placement
+  eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+}
+incr clock_changes [pcu_rebalance_taps 10]
+pcu_port_clock_spread $port_registers
+# The port budgets count from the mean clock arrival, which the repair moves.
+if {$clock_changes} {
+  set ::clock_tree_built 1
+  source $::env(PCU_SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
+if {$clock_changes == 0 && [dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0 &&
+    [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+  puts "ECO: nothing to repair, 5_route.odb stands"
+  exit
+}
 
 # REPAIR
 # Slew is repaired by sizing first, which keeps every extracted wire. In a trial on run Q3H's
@@ -130,10 +162,12 @@ pcu_size_for_slew 2
 estimate_parasitics -placement
 eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-# The clock buffers' own nets are short and stay unestimated until the next round reads them
+# Useful skew aims at 20 ps. At 30 ps, run S1 delayed 43 registers that were 2 to 3 ps short
+# of it, and each of their leaf clock nets lost its wire and was routed again whole. The
+# clock buffers' own nets are short and stay unestimated until the next round reads them
 # extracted.
 source $::env(PCU_FLOW_DIR)/useful_skew.tcl
-for {set round 0} {$round < 3 && [pcu_useful_skew BUFx2_ASAP7_75t_L 10 30]} {incr round} {}
+for {set round 0} {$round < 3 && [pcu_useful_skew BUFx2_ASAP7_75t_L 10 20 $port_registers]} {incr round} {}
 # Hold cells that now sit on failing setup paths come out first, and hold is repaired on pins
 # with setup slack to spare before the resizer's own hold repair runs. On the routed block
 # hold is repaired to 2 ps rather than the flow's 10: at 10 ps run R1's routed database
@@ -156,7 +190,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
   if {![dict exists $signatures cell:$name]} continue
-  if {[dict get $signatures cell:$name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict get $signatures cell:$name] ne [list [eco_footprint $inst] [$inst getLocation]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -188,13 +222,87 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} { lappend route_args -or_seed $::env(OR_SEED) }
 # Detailed routing can stop on a pin that its pin access no longer reaches once the wires
 # around it stay in place (DRT-1231: run R1's routed database stopped each time on a
-# compactor scan-enable pin, and removing that cell's nets only moved the stop to the next
-# such pin). Every signal wire is then removed, the global routes are kept, and the block is
-# routed again in detail along the same guides.
+# compactor scan-enable pin). The wires of every net on that cell and on the cells beside it
+# are removed and routing starts again, a few times. After that every signal wire is
+# removed, the global routes are kept, and the block is routed again in detail along them.
+proc eco_free_pin {block pin_name} {
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]] }
+  if {$inst eq "NULL"} { return 0 }
+  set box [$inst getBBox]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set freed 0
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+        [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
+
+proc eco_route_violations {} {
+  set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set text [read $report]
+  close $report
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] { dict set nets $name 1 }
+  return [list [regexp -all -line {^\s*violation type} $text] [dict keys $nets]]
+}
+
+proc eco_destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+proc eco_detailed_route_once {block route_args} {
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} { return 1 }
+    if {![string match *DRT-1231* $message]} { error $message }
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} break
+    set freed [eco_free_pin $block $pin]
+    puts "ECO: detailed routing stopped on $pin without an access point, $freed wires beside it removed"
+    if {!$freed} break
+  }
+  return 0
+}
+
+# Violations that the router leaves (run S1: 303 after 64 iterations, most of them M2 shorts
+# between a rerouted net and a clock net whose wire stayed) get both nets' wires removed and
+# are routed again, twice at most.
 proc eco_detailed_route {block route_args} {
-  if {![catch {detailed_route {*}$route_args} message]} return
-  if {![string match *DRT-1231* $message]} { error $message }
-  puts "ECO: detailed routing stopped on a pin without an access point, every signal net is routed again along its global route"
+  if {[eco_detailed_route_once $block $route_args]} {
+    for {set pass 0} {$pass < 2} {incr pass} {
+      lassign [eco_route_violations] violations nets
+      if {$violations == 0} return
+      puts "ECO: $violations routing violations, the wires of their [eco_destroy_wires $block $nets] nets removed and routed again"
+      if {![eco_detailed_route_once $block $route_args]} break
+    }
+    lassign [eco_route_violations] violations nets
+    if {$violations == 0} return
+  }
+  puts "ECO: every signal net is routed again along its global route"
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -219,9 +327,7 @@ if {[check_antennas]} {
 if {![design_is_routed]} {
   utl::error FLW 933 "ECO: unrouted nets remain"
 }
-set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $report]]
-close $report
+set violations [lindex [eco_route_violations] 0]
 puts "ECO: $violations routing violations left (5_4_eco_drc.rpt)"
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -238,9 +344,10 @@ puts "ECO: after, [eco_format $after]"
 # the worst setup slack nor the worst hold slack got worse, and no slew or capacitance miss
 # was added. Run R1E's second round ended its detailed routing with 80 violations, shorts
 # among them, and was taken for its better setup slack before this test was added.
+# A round that repaired the clock may give setup or hold back, which the next round repairs.
 if {$violations > 0 ||
-    [dict get $after setup_wns] < [dict get $before setup_wns] ||
-    [dict get $after hold_wns] < min(0.0, [dict get $before hold_wns]) ||
+    (!$clock_changes && [dict get $after setup_wns] < [dict get $before setup_wns]) ||
+    (!$clock_changes && [dict get $after hold_wns] < min(0.0, [dict get $before hold_wns])) ||
     [dict get $after slew] > [dict get $before slew] ||
     [dict get $after capacitance] > [dict get $before capacitance]} {
   file rename -force $rerouted $::env(RESULTS_DIR)/5_4_eco_rejected.odb

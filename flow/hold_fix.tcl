@@ -18,6 +18,10 @@ proc pcu_insert_delay_cell {master_name load_name name} {
   set load [sta::sta_to_db_pin $pin]
   if {$load eq "NULL" || $load eq ""} { utl::error FLW 945 "Hold fix: no database pin for $load_name" }
   set net [$load getNet]
+  # a later round's names get a prefix
+  set base $name
+  set round 0
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} { set name r[incr round]_$base }
   set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
   set new_net [odb::dbNet_create $block ${name}_net]
   $load disconnect

@@ -78,6 +78,7 @@ proc pcu_split_long_nets {master_name} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 949 "Slew repair: no master $master_name" }
   set split 0
+  set index 0
   set nets {}
   foreach name [pcu_slew_violators] {
     set pin [get_pins -quiet $name]
@@ -112,12 +113,15 @@ proc pcu_split_long_nets {master_name} {
     if {$source eq "" || [llength $boxes] == 0} continue
     # A buffer halfway along a net with spread loads can slow its far loads: on run Q3H's
     # routed database one on the scatter's lane-select net took that path from -54.6 to
-    # -128.6 ps. Only nets with 100 ps of setup slack to spare are split.
+    # -128.6 ps. Only nets with 100 ps of setup slack to spare are split, or 40 ps where the
+    # net has one or two loads, since a repeater then shortens the wire that each load sees
+    # (run R1G's last slew pin, pipe A's home record bit 12, had 79 ps).
+    set needed [expr {[llength $boxes] <= 2 ? 40 : 100}]
     if {$driver ne ""} {
       # The database name escapes its brackets, which the pin search takes literally.
       set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
       set slack [expr {$pin eq "" ? "" : [get_property $pin slack_max]}]
-      if {$slack ne "" && $slack < 100} {
+      if {$slack ne "" && $slack < $needed} {
         puts [format "Slew repair: %s left as it is, %.1f ps of setup slack" $name $slack]
         continue
       }
@@ -130,8 +134,11 @@ proc pcu_split_long_nets {master_name} {
       set x1 [expr {$x1 + ([$box xMin] + [$box xMax]) / 2.0 / [llength $boxes]}]
       set y1 [expr {$y1 + ([$box yMin] + [$box yMax]) / 2.0 / [llength $boxes]}]
     }
-    set buffer [odb::dbInst_create $block $master pcu_slew_split_[incr split]]
-    set output [odb::dbNet_create $block pcu_slew_split_${split}_net]
+    # names stay unique over several rounds
+    incr split
+    while {[$block findInst pcu_slew_split_[incr index]] ne "NULL" || [$block findNet pcu_slew_split_${index}_net] ne "NULL"} {}
+    set buffer [odb::dbInst_create $block $master pcu_slew_split_$index]
+    set output [odb::dbNet_create $block pcu_slew_split_${index}_net]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $output

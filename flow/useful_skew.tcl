@@ -6,7 +6,9 @@
 # still missed (-23.6 ps, the cutoff compare fed from the stream near the center), while the
 # paths that v4 starts had 214 ps to spare. A buffer is put in only if the register's worst
 # launching path keeps twice the margin beyond what the buffer must win; hold repair follows
-# this step. A register can take a second buffer in a later call.
+# this step. A register can take a second buffer in a later call. Port registers are left
+# out, since their clocks must stay near their mean: in run R1G two of the loader's position
+# registers took a buffer each and came 91 ps after that mean.
 proc pcu_worst_launch_slack {inst_name} {
   set worst 1e9
   foreach pin [get_pins -quiet $inst_name/*] {
@@ -17,11 +19,11 @@ proc pcu_worst_launch_slack {inst_name} {
   return $worst
 }
 
-proc pcu_useful_skew {master_name margin target} {
+proc pcu_useful_skew {master_name margin target {excluded {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 950 "Useful skew: no master $master_name" }
-  set count [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] pcu_skew_*]]
+  set count 0
   set moved 0
   # The endpoints are read first: the path ends lapse once the netlist changes.
   set misses {}
@@ -32,6 +34,7 @@ proc pcu_useful_skew {master_name margin target} {
     if {[get_pins -quiet $endpoint] eq ""} continue
     set inst [get_cells -of_objects [get_pins $endpoint]]
     set name [get_full_name $inst]
+    if {[dict exists $excluded $name]} continue
     set clock_pin [get_pins -quiet $name/CLK]
     if {$clock_pin eq "" || ![get_property $clock_pin is_register_clock]} continue
     set deficit [expr {$target - [get_property [get_pins $endpoint] slack_max]}]
@@ -42,7 +45,8 @@ proc pcu_useful_skew {master_name margin target} {
     }
     set load [sta::sta_to_db_pin $clock_pin]
     set net [$load getNet]
-    set cell [odb::dbInst_create $block $master pcu_skew_[incr count]]
+    while {[$block findInst pcu_skew_[incr count]] ne "NULL" || [$block findNet pcu_skew_${count}_net] ne "NULL"} {}
+    set cell [odb::dbInst_create $block $master pcu_skew_$count]
     set new_net [odb::dbNet_create $block pcu_skew_${count}_net]
     $new_net setSigType CLOCK
     $load disconnect

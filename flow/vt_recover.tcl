@@ -226,6 +226,12 @@ if {$unannotated > $nets / 10} {
   utl::error FLW 915 "Vt recovery: $unannotated of $nets drivers have no parasitics"
 }
 
+# The port budgets count from the mean clock arrival, which the post-route stage can move,
+# so the constraints are read again on the extracted parasitics.
+set ::clock_tree_built 1
+source $::env(PCU_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 # STARTING POINT
 set mix_before [vt_mix $block]
 set leakage_before [vt_leakage]
