@@ -50,9 +50,9 @@ route:
 
 # Post-route repair of what the routed, extracted database still misses. Each round rewrites
 # 5_route.odb only when it changed something and came out better, and the routed original is
-# kept beside it. A second round repairs the nets that the first one added, on their own
-# extracted wires.
-ECO_ROUNDS ?= 2
+# kept beside it. Later rounds repair the nets that the first one added, on their own
+# extracted wires, and what a round that repaired the clock gave back.
+ECO_ROUNDS ?= 3
 ECO_SCRIPT ?= $(CURDIR)/flow/eco.tcl
 
 eco:

@@ -208,20 +208,32 @@ table address whose short path joins the adder path two gates before the pin.
 ``flow/hold_fix.tcl`` walks each such hold path back from its endpoint and puts
 a delay cell in front of the first input pin whose setup slack can carry it.
 
-``make eco`` (``flow/eco.tcl``) is the post-route stage, run in two rounds. Each
-round extracts the routed database in a session of its own and reads setup,
-hold, slew and capacitance at both corners. Repairs keep the routed wires
-wherever they can:
+``make eco`` (``flow/eco.tcl``) is the post-route stage, run in three rounds.
+Each round extracts the routed database in a session of its own and reads
+setup, hold, slew and capacitance at both corners. Repairs keep the routed
+wires wherever they can:
 
+- The clock comes first (``flow/clock_repair.tcl``). Port registers that an
+  earlier round delayed for useful skew take their clock from the buffer's
+  input again. A clock net whose loads see more than 100 ps of slew at SS
+  (buffer inputs) or 55 ps (register clock pins) is halved across the longer
+  side of its loads' box, and each half gets a copy of the driver at its
+  middle, fed from the driver's own input, so no level is added. A free tap
+  whose registers come more than 10 ps after the mean of all ``clk_core``
+  registers gets the next smaller delay cell behind it. The SDC is then read
+  again, so that the port budgets count from the new mean.
 - Slew is repaired by sizing the driver of each net over the limit, the next
   size up of the same function and flavour, which leaves the net's extracted
   wire as it is (``flow/slew_fix.tcl``). A net still over the limit at the
   largest size, such as the compactor's 100 um home-record nets on OA21x2
-  cells or the test_mode pin's 166 um net, gets a buffer halfway along it.
+  cells or the test_mode pin's 166 um net, gets a buffer halfway along it,
+  if its driver has 100 ps of setup slack, or 40 ps where the net has one or
+  two loads.
 - Setup is repaired by sizing, flavour and pin swaps alone. A register that
-  still misses, and whose own outputs have slack to spare, takes its clock
-  through one or two buffers in front of its clock pin
-  (``flow/useful_skew.tcl``).
+  keeps less than 20 ps, and whose own outputs have slack to spare, takes its
+  clock through one or two buffers in front of its clock pin
+  (``flow/useful_skew.tcl``). Port registers are left out, since their
+  clocks must stay near the mean.
 - Hold is repaired to 2 ps. Scan enable is held in each sign-off mode, so its
   paths get no hold repair.
 - A buffer that splits a port's net leaves the port on its output net, so the
@@ -230,14 +242,20 @@ wherever they can:
 
 Only new and changed cells are legalized, only the nets whose pins were
 added, removed or moved lose their wires, and those are routed again globally
-and in detail after pin access is computed afresh. On run R1 the detailed
-route stopped in every round on a compactor scan pin without an access point
-(DRT-1231); the stage then removes every signal wire and routes the block
-again in detail along the kept global routes, which moved the long
-lane-select paths by up to 40 ps. A round replaces the routed
-database only when the router leaves no violations, setup and hold end no
-worse and no slew or capacitance miss is added; the routed original stays beside it as
-``5_route_pre_eco.odb``.
+and in detail after pin access is computed afresh. A flavour swap keeps the
+cell's footprint and pins, so it costs no net its wires. Detailed routing
+stops now and then on a compactor scan-enable pin without an access point
+(DRT-1231, in runs R1, S2 and R2); the wires of every net on that cell and
+on the cells beside it are then removed and routing starts again. The router
+reports markers on a routed database that a fresh check does not find (run
+R1G: 71 in its report, none in sign-off's routing check), so a round is held
+to the count in the router's report behind the database that it would
+replace. Beyond that count, or after four stops, every signal wire is removed
+and the block is routed again in detail along the kept global routes, which
+moved run R1E's long lane-select paths by up to 40 ps. A round replaces the
+routed database only when the router's count is met, setup and hold end no
+worse (unless the round repaired the clock) and no slew or capacitance miss
+is added; the routed original stays beside it as ``5_route_pre_eco.odb``.
 
 Earlier forms of the stage failed. Routing every signal net again moved
 every path (run Q1: -96.3 to -146.7 ps). Repair with ``repair_design`` on
