@@ -246,16 +246,20 @@ and in detail after pin access is computed afresh. A flavour swap keeps the
 cell's footprint and pins, so it costs no net its wires. Detailed routing
 stops now and then on a compactor scan-enable pin without an access point
 (DRT-1231, in runs R1, S2 and R2); the wires of every net on that cell and
-on the cells beside it are then removed and routing starts again. The router
-reports markers on a routed database that a fresh check does not find (run
-R1G: 71 in its report, none in sign-off's routing check), so a round is held
-to the count in the router's report behind the database that it would
-replace. Beyond that count, or after four stops, every signal wire is removed
-and the block is routed again in detail along the kept global routes, which
-moved run R1E's long lane-select paths by up to 40 ps. A round replaces the
-routed database only when the router's count is met, setup and hold end no
-worse (unless the round repaired the clock) and no slew or capacitance miss
-is added; the routed original stays beside it as ``5_route_pre_eco.odb``.
+on the cells beside it are then removed and routing starts again. After four
+stops every signal wire is removed and the block is routed again in detail
+along the kept global routes, which moved run R1E's long lane-select paths by
+up to 40 ps. The router holds the clock nets to their non-default rule's
+double spacing, while sign-off holds them to the LEF's, so its own report
+lists markers that sign-off's routing check does not find: 71 on run R1G,
+and 164 on run S2 (99 of them between a clock net and its neighbor), both
+passed by sign-off's routing check. Routing the marked nets again, or the
+whole block along the same global routes, gave run S2 the same 164 markers
+and took setup from +6.1 to -37.6 ps. The router's count is therefore logged
+and left to sign-off. A round replaces the routed database only when setup
+and hold end no worse (unless the round repaired the clock) and no slew or
+capacitance miss is added; the routed original stays beside it as
+``5_route_pre_eco.odb``.
 
 Earlier forms of the stage failed. Routing every signal net again moved
 every path (run Q1: -96.3 to -146.7 ps). Repair with ``repair_design`` on
