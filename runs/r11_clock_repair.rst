@@ -19,6 +19,9 @@ R2       clean rebuild from synthesis to the routed database with     75c72df
          the flow of run R1; then the stage                           (route)
 S5       as S2, flavour swaps keep their wires, the router's count    f6a1ae6
          logged but not used
+T1       ``make signoff`` from an empty work folder: synthesis to     e2ad14b
+         routing, three post-route rounds, final stage, views,
+         the whole sign-off run and the own checks
 =======  ===========================================================  ===========
 
 Causes found
@@ -194,12 +197,83 @@ clock-report`` PASS (port registers worst +17.1 ps from the mean, all
 PASS (RVT 75.0%, LVT 8.3%, SLVT 16.7%), ``make utilization`` PASS (60.1%,
 5.00:1), ``make scan-flush`` PASS (24 chains, longest 387).
 
+Run T1, ``make signoff`` end to end
+-----------------------------------
+
+The machine was replaced before the repeat of sign-off S5 finished, and run
+S5's databases went with it. ``make signoff`` was then run from an empty
+work folder at commit e2ad14b (the flow of f6a1ae6; e2ad14b changes only
+records), 8 threads for the long stages: 13:36 to 16:34, three hours, for
+synthesis, placement, tree, routing (identical to run R1 and run R2: setup
+-50.3 ps after the hold-cell step, 14 violations at the fifth iteration, 0 at
+the end), three post-route rounds, the final stage, the views, the whole
+sign-off run and the own checks. The stage's log:
+
+::
+
+    round 1: Clock repair: 151 port registers from 535.5 to 634.2 ps, ... worst 80.5 ps from it
+             Clock repair: 4 clock nets split, 4 delay cells made smaller
+             Clock repair: 151 port registers from 535.5 to 567.0 ps, ... worst 15.9 ps from it
+             Useful skew: 45, 43, 42 clock pins delayed
+             ECO: 152 cells more, 332 nets new or changed
+             ECO: 781 routing violations in the router's report (5_4_eco_drc.rpt), 0 behind the routed database
+             ECO: before, setup WNS -70.00 ps, TNS -636.41 ps, hold WNS -6.96 ps, TNS -15.70 ps, 41 slew ...
+             ECO: after, setup WNS -73.85 ps, TNS -578.03 ps, hold WNS -11.03 ps, TNS -189.39 ps, 0 slew ...
+    round 2: Clock repair: 151 port registers from 535.7 to 613.8 ps, ... worst 60.9 ps from it
+             Clock repair: clk_trunk_delay_3 HB4xp67 -> HB3xp67 -> HB2xp67 -> HB1xp67
+             Clock repair: 151 port registers from 535.7 to 574.8 ps, ... worst 22.7 ps from it
+             Useful skew: 7 clock pins delayed
+             ECO: 8 cells more, 36 nets new or changed
+             ECO: 0 routing violations in the router's report (5_4_eco_drc.rpt), 781 behind the routed database
+             ECO: after, setup WNS 10.33 ps, TNS 0.00 ps, hold WNS 2.20 ps, TNS 0.00 ps, 0 slew and 0 capacitance violations
+    round 3: ECO: 0 cells more, 10 nets new or changed, 0 routing violations; setup WNS 10.33 ps, hold 2.20 ps
+
+Round 1 was kept for its clock change although setup and hold were worse, as
+in run S5; round 2 read the split nets extracted, took ``free_3``'s delay
+cell down to HB1xp67 as run S5's second round did, and its detailed route
+cleared all 781 of round 1's markers. Leakage recovery in the final stage
+swapped 13,877 cells (leakage at SS 2.52 to 2.09 mW by the flow's estimate;
+setup WNS 10.33 to 10.04 ps). The hand-off views (LEF, Liberty at SS and FF,
+netlist, SPEF, GDS, SDC of both modes) were written.
+
+Sign-off inside ``make signoff``: **SIGNOFF PASS**, 29 checks passed; not
+applicable frozen, antenna, rebuilt, levels, faults (``r11_signoff.txt``).
+The own checks in the same target all pass.
+
+=========================  ====================  ============================
+figure                     sign-off S5           run T1
+=========================  ====================  ============================
+setup func SS              +10.2 ps              +10.0 ps
+output setup func SS       +14.9 ps              +13.3 ps (force_valid)
+setup func TT / FF         +119.8 / +219.2 ps    +119.0 / +176.8 ps
+hold func SS / TT / FF     +21.5 / -- / +2.8 ps  +21.4 / +8.4 / +2.8 ps
+setup shift SS / FF        --                    +310.6 / +614.8 ps
+hold shift SS / FF         +21.5 / +2.7 ps       +21.4 / +2.8 ps
+port-register skew, SS     17.1 ps               22.2 ps (0 of 151 over 44.4)
+clock slew, TT             34.7 ps               35.8 ps (0 of 8,667 over 60)
+data slew, SS, worst       319 ps                319.9 ps (0 over 320)
+IR drop VDD / VSS          2.30% / 1.66%         2.30% / 1.66%
+power (workload, TT)       73.46 mW              73.48 mW
+register clock spread, SS  77.6 ps               78.1 ps (478.2 to 556.3)
+final standard cells       --                    69,187
+Vt mix RVT / LVT / SLVT    75.0 / 8.3 / 16.7%    74.3 / 8.6 / 17.1%
+utilization, final         60.1%                 60.1%
+scan chains                24, longest 387       24, longest 387
+=========================  ====================  ============================
+
+The SRAM clock pins of the two force tables arrive 72.7 and 55.5 ps after the
+mean of all registers (``make clock-report``); the macros' timing views are
+typical only, and sign-off's slack check passes with them.
+
+``signoff run signoff/pcu.toml --out build/so_t1 --record -j 14`` repeated the
+sign-off on run T1's database to write ``runs/signoff.csv``.
+
 What failed or went unchecked
 -----------------------------
 
 - Run S5 is run R1G's routed database (made by earlier versions of the
   post-route stage) with two rounds of the stage at f6a1ae6, not a rebuild
-  from synthesis; run R2, the rebuild, finished no round.
+  from synthesis; run R2 finished no round. Run T1 is the rebuild.
 - The split halves are estimated on placement, and the estimates were
   optimistic by about 50 ps (round 1 of run S5); a clock change therefore
   needs a second round on extracted wires.
@@ -208,7 +282,12 @@ What failed or went unchecked
   the router was not found.
 - The router's 27 remaining markers of run S5 were not examined one by one;
   sign-off's routing check, DRC and LVS pass.
-- A repeat of the sign-off with the emptied pending list was started and
-  did not finish: the machine was replaced, and run S5's databases were lost
-  with it. ``make signoff`` was not run end to end, and the hand-off views
-  were not written for run S5.
+- A repeat of sign-off S5 with the emptied pending list did not finish: the
+  machine was replaced, and run S5's databases were lost with it. Run T1
+  replaces it as the database of record.
+- Round 1 of run T1 left 781 markers in the router's report and worse setup
+  and hold; only the second round's detailed route cleared them. A first
+  round whose clock change is estimated badly is kept regardless, so the
+  stage depends on a second round.
+- The hand-off views of run T1 were written but not read back by another
+  tool.
