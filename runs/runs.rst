@@ -118,3 +118,13 @@ on the placed database. Area is standard-cell area without macros.
      - 0 (R1 after 7 iterations); R1G: 71 in the router's report, none in sign-off's routing check, DRC and LVS clean
      - 9,948 (R1G), final
      - ``r10_rebuild_and_eco.rst``
+   * - r11
+     - 9e78e08 (S2), f6a1ae6 (S5), e2ad14b (T1)
+     - post-route clock repair on run R1G's routed database (S1, S2, S5); clean rebuild to routing (R2); ``make signoff`` from an empty work folder through the views, whole sign-off and own checks (T1)
+     - -37.6, +10.4 (S5 rounds, own extraction); +10.2 (S5, sign-off); -50.3 (T1, global route); -70.0 (T1, routed); -73.9, +10.3, +10.3 (T1 rounds); +10.0 (T1, sign-off)
+     - 0 (S5, T1, sign-off)
+     - +2.8 (S5, T1, sign-off, FF); met in both modes at every corner
+     - 0 (T1)
+     - S5: 27 in the router's report; T1: 781 after round 1, 0 after rounds 2 and 3; sign-off routing, DRC and LVS pass (S5, T1)
+     - 9,949 (T1), final
+     - ``r11_clock_repair.rst``
