@@ -143,6 +143,12 @@ move mended the 93 ps leaves, but a leaf moved away from its branch point
 takes a longer input wire, and the balance evens only whole branches: in run
 R1 the register clock arrivals spread over 128.6 ps against 66.0 ps in run
 Q3H, and 28 of 151 port registers left their window (sign-off R1G).
+The post-route stage's clock repair (``flow/clock_repair.tcl``) mends this on
+the extracted routed database: it splits clock nets whose loads see long
+wires among copies of their driver, makes the delay cell of a late free tap
+smaller, and keeps useful skew off the port registers. In run T1 the port
+registers came within 22.2 ps of the mean and all registers within 78.1 ps
+of each other (``make clock-report``).
 
 The tree builder balances the registers below one gate or tap, but not the
 gates and taps against each other: in run P1 their mean arrivals spread over
