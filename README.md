@@ -103,4 +103,4 @@ project's own checks), `make xcheck`, `make scan-flush`, `make vt-mix`,
 - The hand-off views of run T1 were written but not read back by another
   tool.
 - `make ci` passed on clean clones of commits 045d544 (19 minutes) and
-  e2ad14b (12 minutes).
+  e2ad14b (12 minutes) and d98d5cc (13 minutes).
