@@ -68,8 +68,8 @@ gds:
 
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, since with both corners
-# loaded the fast model takes the slow clock-to-output.
-.PHONY: views
+# loaded the fast model takes the slow clock-to-output. views-check reads every view back.
+.PHONY: views views-check
 
 views:
 	for corner in slow fast; do \
@@ -91,7 +91,7 @@ signoff: clean-flow
 	$(MAKE) views
 	status=0; \
 	signoff run signoff/pcu.toml -j $(SIGNOFF_CORES) || status=1; \
-	for target in xcheck scan-flush vt-mix clock-report utilization; do \
+	for target in xcheck scan-flush vt-mix clock-report utilization views-check; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	exit $$status

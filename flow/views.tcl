@@ -1,16 +1,28 @@
+# TIMING MODEL CONSTRAINTS
+# write_timing_model counts the clock port's driving cell into every arc, which makes hold
+# at the top look better than it is. set_drive does not remove a driving cell in OpenSTA, so
+# the model is written from a copy of the functional SDC without set_driving_cell.
+set corner $::env(CORNERS)
+set views $::env(RESULTS_DIR)/views
+file mkdir $views
+set source [open $::env(PCU_PROJECT_DIR)/constraints/func.sdc]
+set model_sdc [open $views/timing_model.sdc w]
+foreach line [split [read $source] \n] {
+  if {[string match set_driving_cell* [string trim $line]]} continue
+  puts $model_sdc $line
+}
+close $source
+close $model_sdc
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set ::clock_tree_built 1
+load_design 6_final.odb views/timing_model.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
-# The model must not hold the source latency, nor the driving cell of the clock port, which
-# would go into every arc and make hold at the top look better than it is.
+# The model must not hold the source latency either.
 set_clock_latency -source 0 [all_clocks]
-set_drive 0 [all_inputs]
-set corner $::env(CORNERS)
-set views $::env(RESULTS_DIR)/views
-file mkdir $views
 write_timing_model $views/pcu_$corner.lib
 
 # ABSTRACT, NETLIST, PARASITICS, CONSTRAINTS
