@@ -76,6 +76,11 @@ views:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
+VIEWS_DIR ?= $(FLOW_RESULTS)/views
+
+views-check:
+	FLOW_HOME=$(FLOW_HOME) sh tests/views/check.sh $(VIEWS_DIR)
+
 # SIGN-OFF
 # The flow is rebuilt from synthesis, then every check and every measurement runs, and the
 # target fails if any of them fails.

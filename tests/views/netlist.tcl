@@ -1,0 +1,64 @@
+# Run in openroad from the project root. VIEWS_DIR holds the hand-off views; the netlist is
+# linked against the slow corner's cells and macros, its parasitics and both modes' SDC read.
+set views $::env(VIEWS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set failures {}
+
+# CELLS AND MACROS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macros {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+foreach macro $macros {
+  read_lef $platform/lef/$macro.lef
+}
+source $platform/liberty_suppressions.tcl
+foreach vt {RVT LVT SLVT} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_SS_nldm_*.lib*] {
+    read_liberty $lib
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# NETLIST AND PARASITICS
+read_verilog $views/pcu.v
+link_design pcu
+set block [ord::get_db_block]
+set instances [llength [$block getInsts]]
+set unlinked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[get_lib_cells -quiet */[[$inst getMaster] getName]] eq ""} { incr unlinked }
+}
+if {$unlinked} { lappend failures "$unlinked instances without a Liberty cell" }
+
+read_spef $views/pcu.spef
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  lappend failures "parasitic annotation report not understood"
+} elseif {$unannotated} {
+  lappend failures "$unannotated drivers without parasitics"
+}
+puts "instances $instances, [llength [$block getNets]] nets"
+puts [string trim $annotation]
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+foreach mode {func shift} {
+  read_sdc $views/pcu_$mode.sdc
+  set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+  puts "mode $mode clocks $clocks"
+  if {$clocks ne {clk_core clk_reg}} { lappend failures "mode $mode defines clocks $clocks" }
+}
+
+if {[llength $failures]} {
+  puts "VIEWS NETLIST FAIL: [join $failures {; }]"
+  exit 1
+}
+puts "VIEWS NETLIST PASS"
