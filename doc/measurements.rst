@@ -2,11 +2,11 @@ Oxalis-PCU measurements
 =======================
 
 Sign-off measures timing, layout and power. We measure the rest of the
-targets with four scripts of our own, each run by a make target on a
-database of the flow. Every script prints its figures and ends with one
-line that starts with the measurement's name and PASS or FAIL. It exits
-with a non-zero status on a failure, and also when it cannot run, for
-example when the database is missing.
+targets with four scripts of our own and read the hand-off views back with a
+fifth, each run by a make target on a database of the flow. Every script
+prints its figures and ends with one line that starts with the measurement's
+name and PASS or FAIL. It exits with a non-zero status on a failure, and
+also when it cannot run, for example when the database is missing.
 
 ================  ===========================================  ==================
 target            script                                       database variable
@@ -17,7 +17,8 @@ target            script                                       database variable
 ``utilization``   ``tests/measure/utilization.tcl``            ``UTILIZATION_ODB``
 ================  ===========================================  ==================
 
-Each variable defaults to ``6_final.odb`` in the flow's results folder. An
+Each database variable defaults to ``6_final.odb`` in the flow's results folder,
+and ``VIEWS_DIR`` to the ``views`` folder beside it. An
 earlier stage is measured by naming its database, for example
 ``make scan-flush SCAN_ODB=build/flow/results/asap7/pcu/base/3_place.odb``.
 ``MEASURE_THREADS`` sets the threads of every run (3 unless given).
@@ -89,6 +90,35 @@ without taps and fill, of the taps and of the macros, the utilization as
 cells, taps and macros over the core, and the die's aspect ratio. It fails
 unless the die is 5:1 (within 1%) and the cells fit the core, and on a
 database that has no floorplan yet. The floorplan starts at 54%.
+
+Hand-off views
+--------------
+
+``make views`` writes each corner's timing model in an OpenROAD session that
+has loaded only that corner. The model is written from a copy of the
+functional SDC without ``set_driving_cell``. ``write_timing_model`` counts
+the clock port's driving cell into every arc, and ``set_drive 0`` does not
+remove a driving cell in OpenSTA, as a two-register test design showed (the
+clock-to-output arc grew by the buffer's delay either way).
+
+The check reads every view back in sessions of its own:
+
+- Each timing model with the LEF abstract, under a wrapper netlist that
+  instantiates the block once and wires each port to a top-level port of the
+  same name. Every port of the hand-off netlist must be a signal pin of the
+  abstract and a port of the model, and no abstract pin may be missing from
+  the netlist. Both clocks are propagated through the model's clock arcs,
+  the outputs carry the constraints' 5 fF, and the latest and earliest
+  clock-to-output arrivals are printed.
+- Both corners' figures are compared. The fast model's latest and earliest
+  clock-to-output must each be below 85% of the slow model's. A fast model
+  written with the slow corner loaded as well takes the slow clock-to-output,
+  which would hide hold misses at the top.
+- The netlist, linked against the slow corner's cells and the macros, with
+  the SPEF read onto it. Every driver must be annotated. Both modes' SDC
+  must read without error and define ``clk_core`` and ``clk_reg``.
+- The GDS, read with KLayout's Python module. Its only top cell must be
+  ``pcu``, and its bounding box must equal the abstract's size.
 
 Failure on bad inputs
 ---------------------
