@@ -150,6 +150,11 @@ Each measurement was run once on an input that it must reject.
    * - ``utilization``
      - The synthesized database ``1_synth.odb``, which has no floorplan
      - ``UTILIZATION FAIL``
+   * - ``views-check``
+     - A copy of run T2's views with the fast timing model replaced by the
+       slow one
+     - clock-to-output not below 85% of the slow model's,
+       ``VIEWS CHECK FAIL``
 
 The damaged inputs are written to ``build/scan`` and ``build/measure``:
 

@@ -128,3 +128,13 @@ on the placed database. Area is standard-cell area without macros.
      - S5: 27 in the router's report; T1: 781 after round 1, 0 after rounds 2 and 3; sign-off routing, DRC and LVS pass (S5, T1)
      - 9,949 (T1), final
      - ``r11_clock_repair.rst``
+   * - r12
+     - 967aefa (T2)
+     - ``make signoff`` from an empty work folder, stopped after round 2 of the post-route stage; final stage, views, own checks and view check by hand
+     - -50.3 (T2, global route); -70.0 (T2, routed); -73.9, +10.3 (T2 rounds, own extraction); +10.0 (T2, final stage)
+     - 0 (T2, round 2)
+     - +2.2 (T2, round 2, own extraction)
+     - 0 (T2)
+     - 781 after round 1, 0 after round 2 in the router's report
+     - 9,949 (T2), final
+     - ``r12_views.rst``

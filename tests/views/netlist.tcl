@@ -30,23 +30,49 @@ link_design pcu
 set block [ord::get_db_block]
 set instances [llength [$block getInsts]]
 set unlinked 0
+set physical 0
 foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} continue
-  if {[get_lib_cells -quiet */[[$inst getMaster] getName]] eq ""} { incr unlinked }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    incr physical
+    continue
+  }
+  if {[get_lib_cells -quiet */$name] eq ""} { incr unlinked }
 }
 if {$unlinked} { lappend failures "$unlinked instances without a Liberty cell" }
 
+# A driver whose net has no load (a tie cell left over, a clock tree's dummy load) has no
+# parasitics to carry, so only drivers with loads count.
 read_spef $views/pcu.spef
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   lappend failures "parasitic annotation report not understood"
-} elseif {$unannotated} {
-  lappend failures "$unannotated drivers without parasitics"
+  set unannotated 0
 }
-puts "instances $instances, [llength [$block getNets]] nets"
-puts [string trim $annotation]
+set loaded 0
+set unloaded 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend failures "unannotated driver $name not found"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {$net ne ""} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net]]
+  }
+  if {$loads} { incr loaded } else { incr unloaded }
+}
+if {$loaded} { lappend failures "$loaded drivers with loads but without parasitics" }
+puts "instances $instances ($physical taps and fill), [llength [$block getNets]] nets"
+puts "unannotated drivers $unannotated, of them $unloaded without a load"
 
 # CONSTRAINTS
 set ::clock_tree_built 1

@@ -81,8 +81,9 @@ calls it.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (post-route repair), `make final` (through the GDS), `make views` (LEF, Liberty
 for each corner, netlist, SPEF, GDS and the SDC of each mode),
-`make signoff` (a clean rebuild, the views, the whole sign-off run and the
-project's own checks), `make xcheck`, `make scan-flush`, `make vt-mix`,
+`make views-check` (every hand-off view read back), `make signoff` (a
+clean rebuild, the views, the whole sign-off run and the project's own
+checks), `make xcheck`, `make scan-flush`, `make vt-mix`,
 `make clock-report`, `make utilization`.
 
 ## Open items
@@ -100,7 +101,13 @@ project's own checks), `make xcheck`, `make scan-flush`, `make vt-mix`,
   inside the router was not found.
 - The force tables' SRAM clock pins arrive 72.7 and 55.5 ps after the mean of
   all registers (run T1); the macros' timing views are typical only.
-- The hand-off views of run T1 were written but not read back by another
-  tool.
+- The hand-off timing models of run T1 carry the clock port's driving cell
+  in every arc (27.6 ps at SS, 11.0 ps at FF, measured on run T2's database
+  in `runs/r12_views.rst`). `flow/views.tcl` now writes them without it, and
+  `make views-check` reads every view back; it passed on the views of run
+  T2, a repeat of run T1 that was stopped after two of three post-route
+  rounds for time. No top level has been timed with the views.
+- 24 tie cells in the final netlist drive nothing (found by the view check,
+  run T2); their origin was not traced.
 - `make ci` passed on clean clones of commits 045d544 (19 minutes) and
   e2ad14b (12 minutes) and d98d5cc (13 minutes).
