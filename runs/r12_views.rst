@@ -16,7 +16,7 @@ run      what changed                                                 commit
 T2       ``make signoff`` from an empty work folder on a replaced     967aefa
          machine; stopped after two of the three post-route rounds,
          then ``make final``, ``make views``, the own checks,
-         ``make views-check`` and sign-off T2 by hand
+         ``make views-check`` and sign-off T2 by hand (SIGNOFF PASS)
 =======  ===========================================================  ===========
 
 Fix
@@ -89,6 +89,13 @@ Own checks on run T2's final database, all PASS: ``make xcheck``,
 LVT 8.7%, SLVT 17.1%), ``make clock-report`` (port registers worst +22.3 ps
 from the mean, all ``clk_core`` registers 478.2 to 556.3 ps), ``make
 utilization`` (60.1%, 5.00:1).
+
+Sign-off T2 (``signoff run signoff/pcu.toml --out build/so_t2 -j 10`` on run
+T2's final database): **SIGNOFF PASS**, 29 checks passed, record among them
+(the figures of ``runs/signoff.csv`` from sign-off T1 compared); not
+applicable frozen, antenna, rebuilt, levels, faults. Setup 10.0 ps, hold
+2.8 ps, power 73.49 mW, cell area 9,949.1 um2, wire length 585,960 um, as in
+sign-off T1.
 
 What failed or went unchecked
 -----------------------------

@@ -131,10 +131,10 @@ on the placed database. Area is standard-cell area without macros.
    * - r12
      - 967aefa (T2)
      - ``make signoff`` from an empty work folder, stopped after round 2 of the post-route stage; final stage, views, own checks and view check by hand
-     - -50.3 (T2, global route); -70.0 (T2, routed); -73.9, +10.3 (T2 rounds, own extraction); +10.0 (T2, final stage)
+     - -50.3 (T2, global route); -70.0 (T2, routed); -73.9, +10.3 (T2 rounds, own extraction); +10.0 (T2, sign-off, SIGNOFF PASS)
      - 0 (T2, round 2)
-     - +2.2 (T2, round 2, own extraction)
+     - +2.8 (T2, sign-off, FF); met in both modes at every corner
      - 0 (T2)
-     - 781 after round 1, 0 after round 2 in the router's report
+     - 781 after round 1, 0 after round 2 in the router's report; sign-off routing, DRC and LVS pass
      - 9,949 (T2), final
      - ``r12_views.rst``
