@@ -93,7 +93,8 @@ utilization`` (60.1%, 5.00:1).
 Sign-off T2 (``signoff run signoff/pcu.toml --out build/so_t2 -j 10`` on run
 T2's final database): **SIGNOFF PASS**, 29 checks passed, record among them
 (the figures of ``runs/signoff.csv`` from sign-off T1 compared); not
-applicable frozen, antenna, rebuilt, levels, faults. Setup 10.0 ps, hold
+applicable frozen, antenna, rebuilt, levels, faults (``r12_signoff.txt``,
+with the view check's lines). Setup 10.0 ps, hold
 2.8 ps, power 73.49 mW, cell area 9,949.1 um2, wire length 585,960 um, as in
 sign-off T1.
 
