@@ -98,6 +98,9 @@ with the view check's lines). Setup 10.0 ps, hold
 2.8 ps, power 73.49 mW, cell area 9,949.1 um2, wire length 585,960 um, as in
 sign-off T1.
 
+``r12_route.png`` is run T2's final GDS drawn by ``flow/layout_png.py``
+(1,600 pixels wide, as ``r11_route.png``).
+
 What failed or went unchecked
 -----------------------------
 
