@@ -50,9 +50,10 @@ route:
 
 # Post-route repair of what the routed, extracted database still misses. Each round rewrites
 # 5_route.odb only when it changed something and came out better, and the routed original is
-# kept beside it. Later rounds repair the nets that the first one added, on their own
-# extracted wires, and what a round that repaired the clock gave back.
-ECO_ROUNDS ?= 3
+# kept beside it. The second round repairs the nets that the first one added, on their own
+# extracted wires, and what a round that repaired the clock gave back. A third round changed
+# 10 nets and no figure in run T1, so two are run.
+ECO_ROUNDS ?= 2
 ECO_SCRIPT ?= $(CURDIR)/flow/eco.tcl
 
 eco:
@@ -60,8 +61,28 @@ eco:
 	  $(ORFS) NUM_CORES=$(LONG_CORES) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 	done
 
+# The final stage writes the closed database, without leakage recovery.
 final:
-	$(ORFS) NUM_CORES=$(LONG_CORES) finish
+	$(ORFS) NUM_CORES=$(LONG_CORES) PCU_VT_RECOVER=0 finish
+
+# LEAKAGE RECOVERY
+# The closed database goes through the final report once more, in a work folder of its own,
+# with the recovery in the report's hook, so the recovered database gets its own netlist,
+# parasitics, IR report and GDS beside the closed one.
+RECOVER_WORK ?= $(CURDIR)/build/recovered
+RECOVER_RESULTS = $(RECOVER_WORK)/results/asap7/pcu/base
+.PHONY: recover recover-report
+
+recover:
+	rm -rf $(RECOVER_WORK)/results $(RECOVER_WORK)/logs $(RECOVER_WORK)/reports $(RECOVER_WORK)/objects
+	mkdir -p $(RECOVER_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(RECOVER_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(RECOVER_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(RECOVER_RESULTS)/6_final.sdc
+	$(MAKE) --no-print-directory recover-report FLOW_WORK=$(RECOVER_WORK)
+
+recover-report:
+	$(ORFS) NUM_CORES=$(LONG_CORES) PCU_VT_RECOVER=1 do-6_report do-gds
 
 gds:
 	$(ORFS) gds
@@ -82,22 +103,29 @@ views-check:
 	FLOW_HOME=$(FLOW_HOME) sh tests/views/check.sh $(VIEWS_DIR)
 
 # SIGN-OFF
-# The flow is rebuilt from synthesis, then every check and every measurement runs, and the
-# target fails if any of them fails.
+# The flow is rebuilt from synthesis to the closed database, leakage is recovered on it, the
+# views come from the recovered database, and each database has a sign-off configuration of
+# its own. Every check and every measurement runs, and the target fails if any of them fails.
 .PHONY: signoff clean-flow
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+	rm -rf $(RECOVER_WORK)/results $(RECOVER_WORK)/logs $(RECOVER_WORK)/reports $(RECOVER_WORK)/objects
+
+RECOVERED = FLOW_WORK=$(RECOVER_WORK)
 
 signoff: clean-flow
 	$(MAKE) route
 	$(MAKE) eco
 	$(MAKE) final
-	$(MAKE) views
+	$(MAKE) recover
+	$(MAKE) views $(RECOVERED)
 	status=0; \
 	signoff run signoff/pcu.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/pcu_recovered.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) vt-mix || status=1; \
 	for target in xcheck scan-flush vt-mix clock-report utilization views-check; do \
-	  $(MAKE) $$target || status=1; \
+	  $(MAKE) $$target $(RECOVERED) || status=1; \
 	done; \
 	exit $$status
 

@@ -21,18 +21,14 @@ source $::env(PCU_FLOW_DIR)/slew_fix.tcl
 pcu_port_net_names
 
 # LEAKAGE RECOVERY
-# Cells on paths with slack to spare go to a slower flavour on the routed database
-# (flow/vt_recover.tcl). On run Q3H it swapped 12,440 cells and took leakage at SS from 2.52
-# to 2.14 mW with setup and hold no worse, but the swapped database's wires came out changed:
-# sign-off found 23,583 M2 minimum-area and 4,047 M3 corner-spacing violations, 7 wires
-# missing from the GDS and an LVS failure, none of which the same database without the
-# recovery has. The cause was the in-session extraction that the recovery ran before the
-# flow wrote the database: OpenRCX re-encodes the wires it extracts (the same changed wires
-# after extract_parasitics alone on run Q3H's database). The recovery now extracts in a
-# session of its own, and the recovered database of run Q3H then passed sign-off's routing,
-# DRC and LVS checks. PCU_VT_RECOVER=0 leaves it out, to compare a run with and without it.
-if {[info exists ::env(PCU_VT_RECOVER)] && $::env(PCU_VT_RECOVER) eq "0"} {
-  puts "Vt recovery: left out (PCU_VT_RECOVER is 0)"
-} else {
+# Cells on paths with slack to spare go to a slower flavour (flow/vt_recover.tcl). The final
+# stage writes the closed database without it; make recover runs this report again on the
+# closed database, in a work folder of its own, with PCU_VT_RECOVER=1.
+# The recovery extracts in a session of its own: on run Q3H an in-session extraction had
+# re-encoded the wires (OpenRCX), and the written database failed sign-off's routing, DRC
+# and LVS checks.
+if {[info exists ::env(PCU_VT_RECOVER)] && $::env(PCU_VT_RECOVER) eq "1"} {
   source $::env(PCU_FLOW_DIR)/vt_recover.tcl
+} else {
+  puts "Vt recovery: left out (PCU_VT_RECOVER is not 1)"
 }

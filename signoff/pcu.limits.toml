@@ -73,3 +73,8 @@ min = 0.75
 figure = "bench_survivor_pct"              # a quarter of tested pairs survive the low-precision check
 min = 25.0
 max = 26.0
+
+[[goal]]
+figure = "die_area_um2"                    # outline fixed at RTL freeze: 338.85 x 67.77 um, 5:1, from 54% utilization
+min = 22950
+max = 22970
