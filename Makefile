@@ -147,6 +147,11 @@ CLOCK_SDC       ?= flow/flow.sdc
 CLOCK_SPEF      ?= $(FLOW_RESULTS)/6_final.spef
 CLOCK_CORNER    ?= slow
 UTILIZATION_ODB ?= $(FLOW_RESULTS)/6_final.odb
+POWER_ODB       ?= $(FLOW_RESULTS)/6_final.odb
+POWER_SPEF      ?= $(FLOW_RESULTS)/6_final.spef
+POWER_ACTIVITY  ?= build/signoff/pcu_recovered/activity/activity.tcl
+POWER_CORNER    ?= slow
+SIGNOFF_DIR     ?= build/signoff/pcu_recovered
 MEASURE_THREADS ?= 3
 
 MEASURE = openroad -exit -no_init -no_splash -threads $(MEASURE_THREADS)
@@ -165,6 +170,30 @@ clock-report:
 
 utilization:
 	MEASURE_ODB=$(UTILIZATION_ODB) $(MEASURE) tests/measure/utilization.tcl
+
+.PHONY: power-ss
+
+power-ss:
+	MEASURE_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_CORNER=$(POWER_CORNER) \
+	FLOW_HOME=$(FLOW_HOME) $(MEASURE) tests/measure/power.tcl
+
+.PHONY: throughput
+
+throughput:
+	$(PYTHON) tests/measure/throughput.py $(SIGNOFF_DIR)
+
+# PICTURE
+# The standard cells of a database by unit, its macros and a key, as a PNG for the README.
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+PICTURE_PNG ?= $(FLOW_WORK)/reports/asap7/pcu/base/units.png
+PICTURE_WIDTH ?= 1600
+
+.PHONY: picture
+
+picture:
+	mkdir -p $(dir $(PICTURE_PNG))
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  openroad -python -exit -no_init -no_splash -threads 1 flow/unit_picture.py
 
 # CONTINUOUS INTEGRATION
 PYTHON ?= /usr/bin/python3
