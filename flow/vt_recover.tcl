@@ -296,13 +296,10 @@ set candidates [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]]
 puts "Vt recovery: $low_vt LVT and SLVT cells, $twin_count of [dict size $twins] types with a twin, [llength $candidates] candidates with $setup_margin ps of setup slack or more"
 
 # LIMITS
-# Setup and hold may give up the slack above their margins, but no figure may end worse
-# than it started. Hold can lose a little where a smaller input pin speeds up the driver.
-set hold_margin 10.0 ;# ps
+# No timing figure may end worse than on the closed database. With the setup limit at the
+# 10 ps margin, run T2's recovery took setup WNS from 10.33 to 10.04 ps.
 set tolerance 0.01 ;# ps, rounding between incremental and full updates
-set limits [dict merge $start [dict create \
-  setup_wns [expr {min([dict get $start setup_wns], $setup_margin)}] \
-  hold_wns [expr {min([dict get $start hold_wns], $hold_margin)}]]]
+set limits $start
 
 # SWAPS
 # The swaps of a batch that lose the margin go back at once. A slew change can still reach a
@@ -330,14 +327,11 @@ while {[llength $halves] || $next < [llength $candidates]} {
   vt_swap $low old $parasitics
 
   # design limits
+  # Each batch is judged on a full search. On run T2 the incremental search read setup WNS
+  # 10.47 ps after every batch, where the full search at the end found 10.04 ps.
+  sta::arrivals_invalid
   set timing [vt_timing]
   set failures [vt_fails $timing $limits $tolerance]
-  if {[llength $failures]} {
-    # confirmed by a full search
-    sta::arrivals_invalid
-    set timing [vt_timing]
-    set failures [vt_fails $timing $limits $tolerance]
-  }
   if {![llength $failures]} {
     lappend swapped {*}$batch
     set result "[llength $batch] kept"
@@ -367,11 +361,64 @@ while {1} {
   if {![llength $low]} break
   vt_swap $low old $parasitics
 }
-set finish [vt_timing]
-set failures [vt_fails $finish $limits $tolerance]
-if {[llength $failures]} {
-  utl::error FLW 917 "Vt recovery: [join $failures {, }] past the limits after the swaps, [vt_format $finish]"
+
+# PATHS PAST A LIMIT
+# A swap taken back loads its driver with the faster cell's larger pin again, so a figure can
+# still end past its limit. The swaps on the worst path of that figure, and on every load of
+# the path's nets, then go back, until every figure holds.
+proc vt_path_cells {min_max scene} {
+  set names {}
+  foreach end [find_timing_paths -path_delay $min_max -group_path_count 1 -scenes $scene -sort_by_slack] {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set pins [list $pin]
+      if {[sta::pin_direction $pin] eq "output" && [$pin net] ne "NULL"} {
+        set iterator [[$pin net] pin_iterator]
+        while {[$iterator has_next]} { lappend pins [$iterator next] }
+        $iterator finish
+      }
+      foreach other $pins {
+        set inst [$other instance]
+        if {$inst eq "NULL" || ![$inst is_leaf]} continue
+        lappend names [[sta::sta_to_db_inst $inst] getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
 }
+
+set by_name [dict create]
+foreach swap $swapped { dict set by_name [lindex $swap 1] $swap }
+set taken_back 0
+while {1} {
+  sta::delays_invalid
+  sta::arrivals_invalid
+  set finish [vt_timing]
+  set failures [vt_fails $finish $limits $tolerance]
+  if {![llength $failures]} break
+  set back {}
+  foreach failure $failures {
+    switch -- $failure {
+      setup_wns - setup_tns { set names [vt_path_cells max slow] }
+      hold_wns - hold_tns { set names [vt_path_cells min fast] }
+      default { set names {} }
+    }
+    foreach name $names {
+      if {[dict exists $by_name $name]} {
+        lappend back [dict get $by_name $name]
+        dict unset by_name $name
+      }
+    }
+  }
+  if {![llength $back]} {
+    utl::error FLW 917 "Vt recovery: [join $failures {, }] past the limits after the swaps, [vt_format $finish]"
+  }
+  vt_swap $back old $parasitics
+  incr taken_back [llength $back]
+  puts "Vt recovery: [join $failures {, }] past the limits, [llength $back] swaps on the worst path taken back, [vt_format $finish]"
+}
+set swapped [dict values $by_name]
+puts "Vt recovery: $taken_back swaps taken back on paths past a limit"
 
 # REPORT
 set mix_after [vt_mix $block]
