@@ -248,6 +248,63 @@ proc eco_free_pin {block pin_name} {
   return $freed
 }
 
+# Detailed routing of a routed block starts on workers of 7 by 7 global routing cells, as
+# the first pass of the original route did, so a wire that pass cut on a worker edge keeps
+# a bare end there. Where that end lies on the net's own M2 pin and every access point of
+# the pin is in the next worker, as on the scan-enable bar of SDFHx1, the worker holding
+# the end stops the router with DRT-1231. Those nets lose their wires before routing.
+proc eco_edge_cut_nets {block} {
+  set grid_x [[$block getGCellGrid] getGridX]
+  set origin [lindex $grid_x 0]
+  set pitch [expr {7 * ([lindex $grid_x 1] - $origin)}]
+  set pin_layers [dict create]
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set mterm [$iterm getMTerm]
+      set key [[$mterm getMaster] getName]/[$mterm getName]
+      if {![dict exists $pin_layers $key]} {
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > 0} { lappend layers [$layer getName] }
+          }
+        }
+        dict set pin_layers $key [lsort -unique $layers]
+      }
+      if {[dict get $pin_layers $key] ne {}} { lappend pins $iterm [dict get $pin_layers $key] }
+    }
+    if {$pins eq {}} continue
+    $decoder begin $wire
+    set cut 0
+    while {!$cut} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint_ext] x y extension
+      if {$extension != 0 || ($x - $origin) % $pitch != 0} continue
+      set layer [[$decoder getLayer] getName]
+      foreach {iterm layers} $pins {
+        if {$layer ni $layers} continue
+        set box [$iterm getBBox]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          puts "ECO: [$net getName] has a wire cut at a worker edge on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          set cut 1
+          break
+        }
+      }
+    }
+    if {$cut} { lappend nets $net }
+  }
+  return $nets
+}
+
 # Violations in a router report.
 proc eco_route_violations {report} {
   if {![file exists $report]} { utl::error FLW 951 "ECO: no router report $report" }
@@ -259,6 +316,7 @@ proc eco_route_violations {report} {
 
 proc eco_detailed_route_once {block route_args} {
   for {set attempt 0} {$attempt < 4} {incr attempt} {
+    foreach net [eco_edge_cut_nets $block] { odb::dbWire_destroy [$net getWire] }
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
     set output [utl::teeStringEnd]
@@ -301,9 +359,6 @@ if {[file exists $accepted_report] && (![file exists $baseline_report] ||
 }
 set baseline [eco_route_violations $baseline_report]
 
-# Pin access is computed again for the new placement before routing, since the stored access
-# points of cells beside new ones can be blocked.
-pin_access
 eco_detailed_route $block $route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
