@@ -18,6 +18,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 6_final.odb views/timing_model.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# The port budgets count from the register that at_mean_arrival picks when the SDC is read,
+# so the constraints are read again with the extracted parasitics in place.
+read_sdc $views/timing_model.sdc
 set_propagated_clock [all_clocks]
 
 # TIMING MODEL
