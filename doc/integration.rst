@@ -7,13 +7,13 @@ with eight SRAM macros, timed at 1.125 GHz. The chip places 64 copies, one per
 interaction tile, each between the particle cache to the north and the
 integration unit to the south.
 
-The database of record is run T1, signed off as sign-off T1. Its hand-off
-timing models still counted the clock port's driving cell into every arc, so
-the views to use are those of run T2. Run T2 repeats run T1 figure for figure
-and passed sign-off T2. ``make views`` writes the views into the ``views``
-folder beside the final database, and ``make views-check`` reads every one of
-them back (Oxalis-PCU measurements, section Hand-off views). Every figure
-below names the run that made it.
+The database of record is the leakage-recovered database of run U1, signed
+off as sign-off U1R (Oxalis-PCU run record r13). ``make signoff`` writes the
+views from it into ``build/recovered/results/asap7/pcu/base/views``, and
+``make views-check`` reads every one of them back (Oxalis-PCU measurements,
+section Hand-off views). The views of runs T1 and T2 must not be used: their
+timing models took the port budgets from the wrong reference register.
+Every figure below names the run that made it.
 
 ==================  ============================  ==========================================
 view                file                          content
@@ -70,8 +70,8 @@ the LEF of the database of record. The table below is made from that LEF:
 
 .. code-block:: sh
 
-   make views
-   python3 doc/pin_table.py --run T2 build/flow/results/asap7/pcu/base/views/pcu.lef > doc/pins.rst
+   make views FLOW_WORK=$PWD/build/recovered
+   python3 doc/pin_table.py --run U1 build/recovered/results/asap7/pcu/base/views/pcu.lef > doc/pins.rst
 
 .. include:: pins.rst
 
@@ -110,11 +110,11 @@ not analyzed any other offset.
 =============================  =========================================  ===========
 figure                         value                                      run
 =============================  =========================================  ===========
-static IR drop, VDD            2.30% (16.1 mV of 0.70 V), at a bank       sign-off T1
-static IR drop, VSS            1.66% (11.6 mV), at a bank                 sign-off T1
-power at the workload, TT      73.48 mW, of it 53.9 mW in the macros      sign-off T1
-64 copies at the workload      4.70 W (64 x 73.48 mW)                     sign-off T1
-leakage at SS                  2.09 mW (the flow's estimate)              run T1
+static IR drop, VDD            2.30% (16.1 mV of 0.70 V), at a bank       sign-off U1R
+static IR drop, VSS            1.66% (11.6 mV), at a bank                 sign-off U1R
+power at the workload, TT      73.52 mW, of it 53.9 mW in the macros      sign-off U1R
+64 copies at the workload      4.71 W (64 x 73.52 mW)                     sign-off U1R
+leakage at SS, workload        1.27 mW in the standard cells              run U1
 =============================  =========================================  ===========
 
 The limit of 3% per rail is the block's own, and the drops of the chip's grid
@@ -150,7 +150,7 @@ Insertion delays are register clock arrivals after the pin, midway between
 early and late. The sign-off and clock-report figures include the delay of
 the BUFx2 that the constraints drive each input from (27.6 ps at SS and
 11.0 ps at FF, run T2). The models' arcs do not. The FF spreads come from
-``make clock-report CLOCK_CORNER=fast`` on run T2's final database.
+``make clock-report CLOCK_CORNER=fast`` on run U1's recovered database.
 
 .. list-table::
    :header-rows: 1
@@ -164,40 +164,40 @@ the BUFx2 that the constraints drive each input from (27.6 ps at SS and
      - model clock-tree arcs, rise, min to max
    * - ``clk_core``
      - SS
-     - 512.9 ps, sign-off T1
-     - 478.2 to 556.3 ps (78.1), run T1
-     - 22.2 ps, sign-off T1
-     - 440.0 to 569.2 ps, run T2
+     - 512.9 ps, sign-off U1R
+     - 478.2 to 556.3 ps (78.1), run U1
+     - 22.2 ps, sign-off U1R
+     - 440.0 to 569.2 ps, run U1
    * - ``clk_core``
      - TT
-     - 392.4 ps, sign-off T1
+     - 392.4 ps, sign-off U1R
      - not measured
-     - 18.4 ps, sign-off T2
+     - 18.4 ps, sign-off U1R
      - no TT model
    * - ``clk_core``
      - FF
-     - 324.6 ps, sign-off T1
-     - 298.5 to 359.2 ps (60.7), run T2
-     - 18.7 ps, run T2
-     - 281.4 to 367.1 ps, run T2
+     - 324.6 ps, sign-off U1R
+     - 298.5 to 359.2 ps (60.7), run U1
+     - 18.7 ps, run U1
+     - 281.4 to 367.1 ps, run U1
    * - ``clk_reg``
      - SS
-     - 108.4 ps, sign-off T1
-     - 107.6 to 109.1 ps (1.5), run T1
-     - 0.8 ps, run T1
-     - 79.9 to 85.0 ps, run T2
+     - 108.4 ps, sign-off U1R
+     - 107.6 to 109.1 ps (1.5), run U1
+     - 0.8 ps, run U1
+     - 79.9 to 85.0 ps, run U1
    * - ``clk_reg``
      - TT
-     - 80.2 ps, sign-off T1
+     - 80.2 ps, sign-off U1R
      - not measured
-     - 0.9 ps, sign-off T2
+     - 0.9 ps, sign-off U1R
      - no TT model
    * - ``clk_reg``
      - FF
-     - 64.8 ps, sign-off T1
-     - 63.9 to 65.8 ps (1.9), run T2
-     - 1.0 ps, run T2
-     - 52.1 to 56.5 ps, run T2
+     - 64.8 ps, sign-off U1R
+     - 63.9 to 65.8 ps (1.9), run U1
+     - 1.0 ps, run U1
+     - 52.1 to 56.5 ps, run U1
 
 The timing models carry these arcs:
 
@@ -304,7 +304,7 @@ so that a tester controls the resets. Both are 0 in functional mode. The
 chain inputs and outputs are buffered beside their west edge pins.
 
 Chain 0 holds the ``clk_reg`` registers, and chains 1 to 23 the ``clk_core``
-registers. All 8,667 flops are in chains (run T2, ``make scan-flush``):
+registers. All 8,667 flops are in chains (run U1, ``make scan-flush``):
 
 =====  =====  =====  =====  =====  =====  =====  =====
 chain  flops  chain  flops  chain  flops  chain  flops
@@ -394,15 +394,14 @@ wires replace both assumptions.
 =========================================  ===========================================  ===========
 figure                                     value                                        run
 =========================================  ===========================================  ===========
-func setup at SS, worst                    +10.0 ps                                     sign-off T1
-func setup at SS, force port output        +13.3 ps                                     sign-off T1
-func hold at SS / TT / FF                  +21.4 / +8.4 / +2.8 ps                       sign-off T1
-shift setup at SS, hold at FF              +310.6 ps, +2.8 ps                           sign-off T1
-latest clock-to-output at 5 fF, SS / FF    996.4 ps (``scan_out[19]``) /                run T2
-                                           628.0 ps (``force_valid``)
-earliest clock-to-output at 5 fF, SS / FF  270.1 / 142.9 ps (``scan_out[0]``)           run T2
-``force_valid`` at 1.44 fF, SS / FF        945.3 / 602.3 ps                             run T2
-``pos_ready`` at 1.44 fF, SS / FF          851.2 / 504.6 ps                             run T2
+func setup at SS, worst                    +10.4 ps                                     sign-off U1R
+func hold at SS / TT / FF                  +21.4 / +8.5 / +2.8 ps                       sign-off U1R
+shift setup at SS, hold at FF              +310.6 ps, +2.8 ps                           sign-off U1R
+latest clock-to-output at 5 fF, SS / FF    991.5 ps (``scan_out[20]``) /                run U1
+                                           634.0 ps (``force_valid``)
+earliest clock-to-output at 5 fF, SS / FF  279.2 / 147.5 ps (``scan_out[0]``)           run U1
+``force_valid`` at 1.44 fF, SS / FF        957.4 / 608.7 ps                             run U1
+``pos_ready`` at 1.44 fF, SS / FF          906.5 / 528.4 ps                             run U1
 =========================================  ===========================================  ===========
 
 The macros have typical timing views only, so every path into or out of a
@@ -427,12 +426,11 @@ Open items and limits
 - The drop figures hold for one alignment of the bump array, and the array
   has not been checked against the chip's bump map.
 - The force tables' SRAM clock pins arrive 72.7 and 55.5 ps after the mean
-  of all registers at SS (run T1), and 47.0 and 19.6 ps at FF (run T2).
-- Run T2's database is round 2 of the post-route stage, not round 3 as in
-  run T1. Round 3 of run T1 changed 10 nets and no figure.
-- 24 tie cells in the final netlist drive nothing (run T2). Their origin was
-  not traced.
+  of all registers at SS, and 47.0 and 19.6 ps at FF (run U1).
+- 24 tie cells in the final netlist drive nothing. The scan stitching
+  leaves them behind when it deletes the synthesis buffers of the scan
+  outputs' tie-off, and they are still in the database of record.
 - The kit has no antenna rules, and the abstract carries no antenna data.
   DRC ran on 48 of the die's 238 windows, and LVS took the macros as black
-  boxes by their LEF pins (sign-off T1). No DRC has been run across an
+  boxes by their LEF pins (sign-off U1R). No DRC has been run across an
   abutted edge.

@@ -5,18 +5,15 @@ Oxalis-PCU is built from the three threshold flavours of the ASAP7 library
 (RVT, LVT and SLVT), and the timing repair of every stage may use any of
 them. When timing has closed, the leakage recovery swaps cells to a slower
 flavour of the same size wherever every path that a swap touches keeps 10 ps
-of setup slack, and setup, hold, slew and capacitance end no worse than they
-started (floorplan notes, section Routing and closing). The specification
+of setup slack, and the worst setup and hold slack, their totals, slew and
+capacitance end no worse than on the closed database. The specification
 asks for at least 32% RVT and at most 28% SLVT, and for at least 0.75 pair
 tests per lane per cycle on the sustained workload with 25% to 26% of the
 tested pairs surviving. Both are measured on the leakage-recovered database.
 
-The figures below are from run T2 and sign-off T2 (run record r12). In run
-T2 the final stage still recovered leakage in place, so the closed database
-is the final stage's input, ``6_1_fill.odb``. It holds the same 69,187 cells
-as the final database, and its counts equal the recovery's own report of
-the database before the swaps. No sign-off was run on the closed database of
-run T2.
+The figures below are from run U1 (run record r13). ``make final`` writes
+the closed database and ``make recover`` the recovered one, and sign-off U1C
+and sign-off U1R judge them.
 
 Vt mix
 ------
@@ -26,26 +23,27 @@ their names and sums their area. Taps, fill, decap and the macros are left
 out. The verdict is taken on the whole block by count. The area shares and
 the mix of each unit are printed for information.
 
-The recovery of run T2 swapped 13,842 cells (9,046 LVT and 4,796 SLVT to
-RVT). Setup slack at SS went from 10.33 to 10.04 ps and hold slack at FF
-from 2.20 to 2.77 ps, with no slew or capacitance violation.
+The recovery of run U1 swapped 12,640 cells (8,563 LVT and 4,077 SLVT to
+RVT). By its own extraction, setup slack at SS went from 10.33 to 10.36 ps
+and hold slack at FF from 2.20 to 2.78 ps, with no slew or capacitance
+violation.
 
 ========  ======  =========  ==========  =========  ======  =========  ==========  =========
 flavour   closed                                    recovered
 --------  ----------------------------------------  ----------------------------------------
 \         cells   share (%)  area (um2)  share (%)  cells   share (%)  area (um2)  share (%)
 ========  ======  =========  ==========  =========  ======  =========  ==========  =========
-RVT       37,538  54.3       3,834.2     38.5       51,380  74.3       6,887.4     69.2
-LVT       15,040  21.7       4,118.9     41.4       5,994   8.7        1,572.7     15.8
-SLVT      16,609  24.0       1,996.0     20.1       11,813  17.1       1,489.1     15.0
+RVT       37,538  54.3       3,834.2     38.5       50,178  72.5       6,700.2     67.3
+LVT       15,040  21.7       4,118.9     41.4       6,477   9.4        1,681.3     16.9
+SLVT      16,609  24.0       1,996.0     20.1       12,532  18.1       1,567.6     15.8
 total     69,187  100.0      9,949.1     100.0      69,187  100.0      9,949.1     100.0
 ========  ======  =========  ==========  =========  ======  =========  ==========  =========
 
 The closed database already meets the target by count (54.3% RVT, 24.0%
 SLVT), but only 38.5% of the cell area is RVT, since the LVT cells are the
 largest on average (0.27 um2 against 0.10 um2 for RVT and 0.12 um2 for
-SLVT). After the recovery RVT holds 74.3% of the
-cells and 69.2% of the area.
+SLVT). After the recovery RVT holds 72.5% of the cells and 67.3% of the
+area.
 
 A unit is the first level of the instance path. The cells that synthesis,
 repair and clock tree synthesis leave at the top level (glue logic, hold
@@ -56,31 +54,31 @@ unit                cells   RVT by count (%)   SLVT by count (%)  RVT by area (%
 ------------------  ------  -----------------  -----------------  -----------------  -----------------
 \                           closed  recovered  closed  recovered  closed  recovered  closed  recovered
 ==================  ======  ======  =========  ======  =========  ======  =========  ======  =========
-block               69,187  54.3    74.3       24.0    17.1       38.5    69.2       20.1    15.0
-g_bank[0].u_bank    1,254   51.9    75.8       28.5    19.5       40.6    75.3       24.5    17.4
+block               69,187  54.3    72.5       24.0    18.1       38.5    67.3       20.1    15.8
+g_bank[0].u_bank    1,254   51.9    72.3       28.5    21.8       40.6    70.8       24.5    19.2
 g_bank[1].u_bank    1,060   46.8    88.1       29.3    7.9        34.7    85.5       25.1    7.4
 g_bank[2].u_bank    1,092   48.4    83.4       28.5    10.5       36.1    80.3       24.5    9.5
-g_bank[3].u_bank    1,084   47.0    82.7       30.1    11.3       35.6    79.0       25.2    9.9
-g_lane[0].u_lane    2,159   56.6    71.8       28.5    20.6       43.7    67.9       24.8    18.5
-g_lane[1].u_lane    2,024   64.2    77.5       22.7    17.0       49.7    73.6       19.7    15.3
-g_lane[2].u_lane    2,024   64.2    76.6       22.7    17.7       49.7    72.2       19.7    15.9
-g_lane[3].u_lane    2,186   50.5    67.5       33.0    22.8       38.2    62.4       29.1    20.5
-g_lane[4].u_lane    2,024   64.2    75.4       22.7    18.0       49.6    69.8       19.7    16.2
-g_lane[5].u_lane    2,186   50.5    68.1       33.0    22.7       38.2    62.9       29.1    20.6
-u_compactor         6,554   56.7    91.7       14.0    4.9        30.2    90.6       8.2     3.1
+g_bank[3].u_bank    1,084   47.0    78.5       30.1    14.0       35.6    73.5       25.2    11.7
+g_lane[0].u_lane    2,159   56.6    69.3       28.5    22.0       43.7    64.2       24.8    19.7
+g_lane[1].u_lane    2,024   64.2    73.7       22.7    19.0       49.7    68.0       19.7    16.9
+g_lane[2].u_lane    2,024   64.2    72.1       22.7    19.8       49.7    65.1       19.7    17.6
+g_lane[3].u_lane    2,186   50.5    65.6       33.0    23.9       38.2    60.0       29.1    21.5
+g_lane[4].u_lane    2,024   64.2    73.9       22.7    18.7       49.6    67.2       19.7    16.7
+g_lane[5].u_lane    2,186   50.5    66.4       33.0    23.7       38.2    61.4       29.1    21.4
+u_compactor         6,554   56.7    91.5       14.0    4.9        30.2    90.5       8.2     3.1
 u_config            713     53.9    98.0       28.8    1.4        34.1    97.8       21.9    0.7
-u_drain             1,516   31.0    97.6       22.6    1.6        13.4    98.3       11.9    0.8
+u_drain             1,516   31.0    97.2       22.6    2.0        13.4    98.0       11.9    0.9
 u_home_buffer       32      9.4     100.0      0.0     0.0        14.6    100.0      0.0     0.0
 u_loader            633     58.6    98.7       13.7    0.3        34.8    97.4       11.2    0.2
 u_nbr_buffer        113     38.1    100.0      0.0     0.0        48.6    100.0      0.0     0.0
-u_pipe_a            14,845  58.6    69.1       27.5    23.6       46.7    63.8       26.9    23.6
-u_pipe_b            14,854  58.9    69.4       27.4    23.4       46.9    64.1       26.8    23.4
+u_pipe_a            14,845  58.6    67.4       27.5    24.6       46.7    62.1       26.9    24.5
+u_pipe_b            14,854  58.9    67.4       27.4    24.8       46.9    62.1       26.8    24.6
 u_reg_port          369     36.0    100.0      40.4    0.0        15.0    100.0      27.7    0.0
 u_reset_core        6       16.7    33.3       50.0    50.0       4.3     40.0       24.3    24.3
 u_reset_reg         6       16.7    100.0      50.0    0.0        4.3     100.0      24.3    0.0
-u_scatter           4,479   50.0    79.9       19.7    11.8       28.0    77.5       13.0    8.1
-u_stream            2,573   49.6    73.2       27.7    19.8       31.0    72.3       22.3    16.7
-top                 5,401   35.9    58.4       7.4     6.7        27.0    39.5       4.9     4.6
+u_scatter           4,479   50.0    75.6       19.7    14.5       28.0    73.1       13.0    9.9
+u_stream            2,573   49.6    72.7       27.7    20.0       31.0    71.3       22.3    16.8
+top                 5,401   35.9    58.3       7.4     6.7        27.0    39.4       4.9     4.6
 ==================  ======  ======  =========  ======  =========  ======  =========  ======  =========
 
 Before the recovery, lanes 0, 3 and 5, the four banks, ``u_config`` and
@@ -88,31 +86,33 @@ Before the recovery, lanes 0, 3 and 5, the four banks, ``u_config`` and
 ``u_home_buffer`` and both reset synchronizers hold less than 32% RVT. After
 the recovery every unit meets both limits by count and by area, except
 ``u_reset_core`` by count, where three of its six cells stay SLVT. The force
-pipelines and the lanes keep 80% of the remaining SLVT cells, and the worst
-setup path of sign-off T2 lies in pipe A.
+pipelines and the lanes keep 80% of the remaining SLVT cells.
 
 Power
 -----
 
-The flow estimates leakage at SS without activity, before and after the
-swaps. Sign-off computes power at TT only, with the activity of the
-unstalled ``case=workload`` run, and was run on the recovered database
-alone.
+Sign-off computes power at TT with the activity of the unstalled
+``case=workload`` run on each database. ``make power-ss`` repeats that power
+run at SS with the same activity (it comes within 0.24% of sign-off's
+figure at TT), and the flow's estimate of leakage without activity comes
+from the recovery's report.
 
-===============================================  ============  ============  ===================
-figure                                           closed        recovered     source
-===============================================  ============  ============  ===================
-leakage at SS, block (mW)                        2.521         2.091         run T2, final stage
-leakage at SS, standard cells (mW)               1.489         1.060         run T2, final stage
-leakage at TT, workload activity (mW)            not measured  1.21          sign-off T2
-total power at TT, workload activity (mW)        not measured  73.48         sign-off T2
-of it macros, by Liberty and the stated budgets  not measured  53.92         sign-off T2
-total power at SS, workload activity (mW)        not measured  not measured  none
-===============================================  ============  ============  ===================
+=================================================  ======  =========  =================
+figure (mW)                                        closed  recovered  source
+=================================================  ======  =========  =================
+total power at TT, workload activity               73.83   73.52      sign-off U1C, U1R
+leakage at TT, workload activity                   1.28    1.22       sign-off U1C, U1R
+total power at SS, workload activity               71.75   70.95      ``make power-ss``
+standard cells at SS, workload activity            17.98   17.18      ``make power-ss``
+leakage of the standard cells at SS, workload      1.70    1.27       ``make power-ss``
+leakage at SS without activity, block              2.521   2.137      recovery's report
+leakage at SS without activity, standard cells     1.489   1.105      recovery's report
+=================================================  ======  =========  =================
 
-The recovery removes 0.43 mW of leakage at SS, 29% of the standard cells'
-leakage. The macros' figures come from their Liberty views and the budgets of
-2.0, 1.2 and 2.5 mW a macro, so the power figures are estimates.
+The recovery removes 0.44 mW of standard-cell leakage at SS, 26% of it, and
+0.8 mW of total power at SS. The macros' figures come from their typical
+Liberty views and the budgets of 2.0, 1.2 and 2.5 mW a macro, so the power
+figures are estimates.
 
 Throughput
 ----------
@@ -143,18 +143,15 @@ for information, since stalls are not part of the sustained workload.
 Reproduction
 ------------
 
-For run T2:
+For run U1, after ``make signoff``:
 
 .. code-block:: sh
 
    make vt-mix
-   make vt-mix VT_ODB=build/flow/results/asap7/pcu/base/6_1_fill.odb
-   make throughput SIGNOFF_DIR=build/so_t2
-
-The leakage at SS is the recovery's line ``Vt recovery: leakage at slow``
-in the final report's log (``6_report.log``). In a flow that writes the closed and the recovered database
-separately, ``make vt-mix`` measures the closed database and
-``make vt-mix FLOW_WORK=build/recovered`` the recovered one.
+   make vt-mix FLOW_WORK=$PWD/build/recovered
+   make throughput
+   make power-ss FLOW_WORK=$PWD/build/recovered
+   make power-ss POWER_ACTIVITY=build/signoff/pcu/activity/activity.tcl
 
 Failure on bad inputs
 ---------------------

@@ -61,7 +61,8 @@ rerouted. Its goals are the closed database's worst setup and hold slack over
 both modes and every corner (sign-off T2C: 10.12 and 2.20 ps).
 
 =======================================  ===========  ===========  ===========
-figure (sign-off)                        T2C closed   T2 (old)     T2R2
+figure (sign-off)                        T2C, U1C     T2 (old      T2R2, U1R
+                                         (closed)     limits)
 =======================================  ===========  ===========  ===========
 func setup SS                            +10.12 ps    +10.04 ps    +10.36 ps
 func setup FF                            +177.0 ps    +176.8 ps    +176.7 ps
@@ -87,6 +88,70 @@ to 310.6 ps. The recovery judges each mode's worst slack through the
 functional mode alone, where this path is far from the worst, so the shift
 figure fell. Shift mode's limit is met with 310 ps to spare, and no goal
 names it. This is a weakness of the recovery, not a miss.
+
+Run U1
+------
+
+``make signoff`` started at 00:10 from an empty work folder (a clone of the
+repository at commit 953d35c, threads pinned at 4 for placement and 8 for
+the long stages, as in run T1). At 04:45, when the post-route stage had
+ended, the clone was moved to commit 457e809. The files that the later
+stages read changed only in ``flow/vt_recover.tcl`` (the limits above) and
+``flow/views.tcl`` (the constraints read after the parasitics), and the
+Makefile gained the measurement targets. At 06:04 the recipe's two sign-off
+runs were replaced by the same runs with ``--release``, since the release
+runs judge every check as well. They ran beside the own checks, and
+``runs/signoff.csv`` was recorded for the closed configuration in a run of
+its own (``--record --only slack,power``).
+
+Run U1 repeated runs T1, T2, T2C and T2R2 figure for figure: setup -70.00 ps
+and hold -6.96 ps on the routed database, round 1 with 332 nets, 781 router
+markers, -73.85 and -11.03 ps (two DRT-1231 stops), round 2 with 36 nets,
+0 markers, +10.33 and +2.20 ps (own extraction). The recovery swapped the
+same 12,640 cells (8,563 LVT and 4,077 SLVT to RVT) and ended at +10.36 ps
+and +2.78 ps, with leakage at SS 2.521 to 2.137 mW by the flow's estimate.
+
+============================  ========  ========  ===========================
+stage                         end       minutes   note
+============================  ========  ========  ===========================
+synthesis and scan swap       00:14     4
+floorplan                     00:18     4
+placement and repair          00:38     20        4 threads
+clock tree                    00:43     5         8 threads from here
+after the tree                01:02     19
+global route and repair       01:46     44
+detailed route                02:45     59
+post-route round 1            04:05     79        two DRT-1231 retries
+post-route round 2            04:44     39
+final stage (closed)          04:59     15
+recovery and its report       06:00     60        recovery 47 minutes
+views                         06:04     4
+============================  ========  ========  ===========================
+
+Sign-off of run U1
+~~~~~~~~~~~~~~~~~~
+
+Both sign-off runs of run U1 (``signoff run signoff/pcu.toml --release`` and
+``signoff run signoff/pcu_recovered.toml --release``, 8 threads) gave
+SIGNOFF PASS, sign-off U1C with 29 checks passed and sign-off U1R with 30,
+the frozen table included; antenna, rebuilt, levels and faults were not
+applicable, and the closed configuration freezes nothing. Every figure of
+U1C equals sign-off T2C's, and every figure of U1R equals sign-off T2R2's,
+so the table above holds for run U1 as well. The frozen check found 12,640
+cells resized and none added, removed or moved, and no net rerouted.
+``runs/signoff.csv`` holds sign-off U1C's figures for the closed
+configuration (``--record --only slack,power``) and sign-off T2R2's for the
+recovered one, which U1R repeats.
+
+The own checks passed on the recovered database of run U1: ``make xcheck``,
+``make scan-flush`` (24 chains, longest 387), ``make vt-mix`` (RVT 72.5%,
+LVT 9.4%, SLVT 18.1%; closed database 54.3%, 21.7%, 24.0%),
+``make clock-report`` at SS and FF (port registers worst +22.2 and +18.7 ps),
+``make utilization`` (60.1%, 5.00:1), ``make views-check`` (late
+clock-to-output 991.5 ps at SS, 634.0 ps at FF), ``make throughput`` (5.47
+pair tests a cycle, 0.912 a lane, 25.51% survivors at gate level) and
+``make power-ss`` (70.95 mW at SS, 1.27 mW standard-cell leakage; closed
+71.75 and 1.70 mW).
 
 Causes left in the post-route stage
 -----------------------------------
@@ -198,7 +263,8 @@ models of runs T1 and T2 had the wrong reference.
 Open
 ----
 
-- The causes above are found, and only the round count is changed in the
-  flow of run U1. The pin-access fix, the tie cells and the slew aim each need
-  a clean rebuild to show that the block still closes.
+- Of the causes above, the round count is changed in the flow of run U1, and
+  the pin-access fix landed after run U1 started (run T2E). The tie cells
+  and the slew aim are not in the flow, since each needs a clean rebuild to
+  show that the block still closes.
 - The recovery does not judge shift mode, whose worst slack fell by 194 ps.

@@ -138,3 +138,13 @@ on the placed database. Area is standard-cell area without macros.
      - 781 after round 1, 0 after round 2 in the router's report; sign-off routing, DRC and LVS pass
      - 9,949 (T2), final
      - ``r12_views.rst``
+   * - r13
+     - 953d35c and 457e809 (U1), 4b91115 (T2R2), 040c614 (T2E)
+     - recovery as a stage of its own (T2C, T2R, T2R2); two post-route rounds with the pin-access fix on run T2's database (T2E); ``make signoff`` from an empty work folder with both sign-off configurations under ``--release`` (U1)
+     - -70.0 (U1, routed); -73.9, +10.3 (U1 rounds, own extraction); +10.1 (U1C), +10.4 (U1R, sign-off); -75.2, +9.1 (T2E rounds)
+     - 0 (U1, round 2; U1C; U1R)
+     - +2.2 (U1C), +2.8 (U1R), sign-off, FF; met in both modes at every corner
+     - 0 (U1)
+     - U1: 781 after round 1, 0 after round 2; T2E: 0 after both rounds; sign-off routing, DRC and LVS pass (U1C, U1R)
+     - 9,949 (U1), final
+     - ``r13_recovery_and_rebuild.rst``

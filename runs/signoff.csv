@@ -8,12 +8,12 @@ pcu,core_area_um2,22086.7
 pcu,die_area_um2,22963.9
 pcu,excepted_endpoints,1699
 pcu,exceptions,25
-pcu,hold_slack_ns,0.002772
+pcu,hold_slack_ns,0.002204
 pcu,max_delays_ns,0.8889
 pcu,pair_tests_per_lane,0.911667
 pcu,period_ns,0.8889
-pcu,power_mw,73.4838
-pcu,setup_slack_ns,0.010042
+pcu,power_mw,73.8309
+pcu,setup_slack_ns,0.01012
 pcu,synth_cells,61525
 pcu,timed_endpoints,36200
 pcu,wire_length_um,585963

@@ -10,61 +10,89 @@ port after each pass. It is a flat ASAP7 block timed at 1.125 GHz, with
 eight SRAM macros, placed 64 times on the chip between the particle cache
 (north) and the integration unit (south).
 
-![routed layout, run T1](runs/r11_route.png)
+![standard cells by unit and the eight macros, run U1](runs/r13_units.png)
 
-Routed layout of run T1 (`runs/r11_clock_repair.rst`), drawn from its GDS by
-`flow/layout_png.py`: the four north macros in two pairs beside the force
-pipes, the four banks along the south edge between them; the M8 and M9
-supply straps cover half of the picture.
+The leakage-recovered database of run U1, drawn by `make picture`
+(`flow/unit_picture.py`): each standard cell in the color of its unit, the
+macros as dark boxes, and the key with each unit's cell count below.
 
 ## Targets and results
 
-The RTL is frozen at commit 80240fc: no run since has called for an RTL
-change, and the outline is fixed at 243 rows of 6,234 sites (die 338.85 x
-67.77 um). Run T1 is `make signoff` from an empty work folder at commit
-e2ad14b: synthesis to routing, three rounds of the post-route stage
-(`make eco`, `flow/eco.tcl`, with the clock repair of
-`flow/clock_repair.tcl`), the final stage with leakage recovery, the hand-off
-views, the whole sign-off run and the project's own checks, in three hours on
-8 threads. "Sign-off T1" is `signoff run signoff/pcu.toml --record` on run
-T1's database, the database of record, recorded in `runs/signoff.csv`.
+Run U1 is `make signoff` from an empty work folder, at commit 953d35c
+through the post-route stage and at commit 457e809 from the final stage on
+(the later commits change only the recovery's limits and the views' reading
+of the constraints; `runs/r13_recovery_and_rebuild.rst`). It builds the
+closed database (synthesis to the final stage), recovers leakage on it in a
+stage of its own, and writes the hand-off views from the recovered database.
+Sign-off U1C (`signoff/pcu.toml`, the closed database) and sign-off U1R
+(`signoff/pcu_recovered.toml`, the recovered database, with a frozen table
+against the closed one) are the sign-off runs of run U1, both with
+`--record --release`; `runs/signoff.csv` holds their figures. The recovered
+database is the database of record.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | met: `func` SS +10.0 ps (TNS 0), force port output +13.3 ps; TT +119.0 ps; FF +176.8 ps; `shift` SS +310.6 ps | sign-off T1 |
-| hold | met at FF with 8 ps uncertainty | met in both modes at every corner (`func` and `shift`: SS +21.4 ps, TT +8.4 ps, FF +2.8 ps) | sign-off T1 |
-| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off T1 |
-| cells | about 50,000 | 61,525 at synthesis; 69,187 standard cells in the final database | sign-off T1, `make utilization` in run T1 |
-| pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes) | sign-off T1, bench `case=workload` |
-| survivors of the coarse test | 25% to 26% | 25.51% | sign-off T1 |
-| utilization | 54% at the floorplan | 53.8% at the floorplan, 60.1% final | `make utilization` in run T1 |
-| outline | 5:1 | 338.85 x 67.77 um (5.00:1), fixed at RTL freeze | run T1 |
-| scan | full scan, chains of at most about 600 | 24 chains, longest 387, all flush on the final netlist | `make scan-flush` in run T1 |
-| Vt mix | at least 32% RVT, at most 28% SLVT | 74.3% RVT, 8.6% LVT, 17.1% SLVT after the leakage recovery (13,877 cells swapped; leakage at SS 2.52 to 2.09 mW by the flow's estimate) | `make vt-mix` in run T1 |
-| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | met: 0 of 151 `clk_core` port registers beyond it, worst +22.2 ps (the reset synchronizer); all registers within 78.1 ps (478.2 to 556.3 ps at SS); `clk_reg` 1.5 ps | `make clock-report` in run T1; sign-off T1 |
-| clock slew | 60 ps at TT | 35.8 ps worst, 0 of 8,667 clock pins over | sign-off T1 |
-| data slew | 320 ps (Liberty) | 0 pins over; worst 319.9 ps at SS (pipe A's home record) | sign-off T1 |
-| static IR drop | 3% per rail | VDD 2.30% (16.1 mV), VSS 1.66% (11.6 mV), both at a bank | sign-off T1 |
-| power | at the workload's activity | 73.5 mW (TT), of it 53.9 mW in the macros by their Liberty views | sign-off T1 |
-| routing, DRC, LVS | clean | sign-off's routing check finds no rule violations, shorts or opens; DRC and LVS pass; the router's own report after the last round is empty | sign-off T1, run T1 |
-| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off T1 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught; the one survivor of the second draw is recorded by the command with its location | sign-off T1 |
-| coverage | 90% lines and branches | 100% lines (732 of 732), 99.7% branches (291 of 292) | sign-off T1 |
+| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | met: `func` SS +10.4 ps (TNS 0), TT +118.9 ps, FF +176.7 ps; `shift` SS +310.6 ps | sign-off U1R |
+| hold | met at FF with 8 ps uncertainty | met in both modes at every corner (SS +21.4 ps, TT +8.5 ps, FF +2.8 ps) | sign-off U1R |
+| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off U1R |
+| leakage recovery | no timing given back | worst setup +10.1 to +10.4 ps, worst hold +2.2 to +2.8 ps over both modes and every corner; 12,640 cells swapped, 0 moved, 0 nets rerouted | sign-off U1C against U1R |
+| Vt mix | at least 32% RVT, at most 28% SLVT | 72.5% RVT, 9.4% LVT, 18.1% SLVT by count (67.3%, 16.9%, 15.8% by area); closed database 54.3%, 21.7%, 24.0% | `make vt-mix` in run U1 |
+| pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes), at gate level on the recovered netlist and in the RTL bench | `make throughput` on sign-off U1R |
+| survivors of the coarse test | 25% to 26% | 25.51% | sign-off U1R |
+| cells | about 50,000 | 61,525 at synthesis; 69,187 standard cells in the final database | sign-off U1R |
+| outline | 5:1, fixed at RTL freeze | 338.85 x 67.77 um (22,963.9 um2, 5.00:1) | sign-off U1R |
+| utilization | 54% at the floorplan | 60.1% final | `make utilization` in run U1 |
+| scan | full scan, chains of at most about 600 | 24 chains, longest 387, all flush on the final netlist | `make scan-flush` in run U1 |
+| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | met: worst +22.2 ps at SS, +18.7 ps at FF; all `clk_core` registers within 78.1 ps (478.2 to 556.3 ps at SS); `clk_reg` 1.5 ps | `make clock-report` in run U1 |
+| clock slew | 60 ps at TT | 35.8 ps worst | sign-off U1R |
+| static IR drop | 3% per rail | VDD 2.30% (16.1 mV), VSS 1.66% (11.6 mV) | sign-off U1R |
+| power | at the workload's activity | 73.5 mW at TT (73.8 mW closed), of it 53.9 mW in the macros; 71.0 mW at SS (`make power-ss`), standard-cell leakage at SS 1.27 mW (1.70 mW closed) | sign-off U1R, U1C; run U1 |
+| routing, DRC, LVS | clean | no violation, short or open; DRC and LVS pass | sign-off U1C, U1R |
+| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off U1C, U1R |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 caught | sign-off U1R |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | sign-off U1R |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written from the recovered database; `make views-check` passes | run U1 |
 
-The design is signed off: sign-off T1 gives SIGNOFF PASS with 28 checks
-passed (29 inside `make signoff`, where the record check compares the
-figures), and frozen, antenna, rebuilt, levels and faults not applicable to
-this block; `signoff/pending` is empty. The clock repair of the post-route
-stage took the port-register skew from 80.5 ps to within 23 ps of the mean:
-long clock nets split among copies of their driver, the late free tap's delay
-cell made smaller, and useful skew kept off the port registers.
+Both configurations give SIGNOFF PASS with `--release`: sign-off U1C with
+29 checks passed and sign-off U1R with 30 (the frozen table included), with
+antenna, rebuilt, levels and faults not applicable; `signoff/pending` is
+empty. Every own check passes on the recovered database: `make xcheck`,
+`make scan-flush`, `make vt-mix`, `make clock-report`, `make utilization`,
+`make views-check`, `make throughput` and `make power-ss`.
+
+## Release 1.0
+
+Release 1.0 is commit @REL@. Both sign-off configurations pass with
+`--release` on run U1's databases and nothing is pending. The post-route
+stage at this commit has one change that run U1 was built without (the
+first open item), so `make signoff` at the release commit has not been run
+end to end.
+
+## Hand-off views
+
+`make views` writes the views from the database in `FLOW_WORK`; `make
+signoff` writes them from the recovered database, into
+`build/recovered/results/asap7/pcu/base/views/`. `make views-check` reads
+every one back. Chip integration is described in `doc/integration.rst`, and
+the Vt mix and the measured throughput in `doc/vt_throughput.rst`.
+
+| view | file | made by |
+|---|---|---|
+| layout | `pcu.gds` | `make recover` (GDS), copied by `make views` |
+| abstract | `pcu.lef` | `make views` |
+| timing models, SS and FF | `pcu_slow.lib`, `pcu_fast.lib` | `make views`, one corner a session |
+| netlist | `pcu.v` | `make views` |
+| parasitics | `pcu.spef` | `make recover` (extraction), copied by `make views` |
+| constraints by mode | `pcu_func.sdc`, `pcu_shift.sdc` | copies of `constraints/` |
+| constraints of the models | `timing_model.sdc` | `make views` |
+| RTL, model, testbench | `rtl/`, `model/`, `tb/` | the repository |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off,
 and OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, default
-`/opt/orfs/flow`), OpenROAD, Yosys, Verilator, Icarus Verilog and Python 3.
-Only SIGNOFF PASS from `signoff run signoff/pcu.toml` counts as signed off.
+`/opt/orfs/flow`), OpenROAD, Yosys, KLayout, Verilator, Icarus Verilog and
+Python 3. Only SIGNOFF PASS from `signoff run` counts as signed off.
 
 ## Test command
 
@@ -79,36 +107,39 @@ floorplan and scan targets (`make floorplan-check`), and runs
 calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco` (post-route repair), `make final` (through the GDS), `make views` (LEF, Liberty
-for each corner, netlist, SPEF, GDS and the SDC of each mode),
-`make views-check` (every hand-off view read back), `make signoff` (a
-clean rebuild, the views, the whole sign-off run and the project's own
-checks), `make xcheck`, `make scan-flush`, `make vt-mix`,
-`make clock-report`, `make utilization`.
+`make route`, `make eco` (post-route repair, two rounds), `make final` (the
+closed database and its GDS), `make recover` (leakage recovery into
+`build/recovered`), `make views`, `make views-check`, `make signoff` (a
+clean rebuild, both databases, the views, both sign-off configurations and
+the project's own checks), and the measurements `make xcheck`,
+`make scan-flush`, `make vt-mix`, `make clock-report`, `make utilization`,
+`make throughput`, `make power-ss` and `make picture`.
 
 ## Open items
 
-`signoff/pending` is empty. Beyond the sign-off:
-
-- The post-route stage needs two rounds after a clock change: the first
-  round estimates the split clock nets on placement and came out worse than
-  its estimate (run T1: setup -73.9 ps, hold -11.0 ps and 781 markers in the
-  router's report after round 1), and the second round, on extracted wires,
-  met timing with a clean route. `make eco` runs three rounds.
-- Incremental detailed routing stops on a compactor scan-enable pin without
-  an access point (DRT-1231) in most rounds; the stage removes the wires
-  around it and retries, which costs eight to ten minutes a round. The cause
-  inside the router was not found.
-- The force tables' SRAM clock pins arrive 72.7 and 55.5 ps after the mean of
-  all registers (run T1); the macros' timing views are typical only.
-- The hand-off timing models of run T1 carry the clock port's driving cell
-  in every arc (27.6 ps at SS, 11.0 ps at FF, measured on run T2's database
-  in `runs/r12_views.rst`). `flow/views.tcl` now writes them without it, and
-  `make views-check` reads every view back; it passed on the views of run
-  T2, a repeat of run T1 that was stopped after two of three post-route
-  rounds for time and finished target by target (sign-off T2: SIGNOFF
-  PASS, 29 passed, setup +10.0 ps, hold +2.8 ps). No top level has been timed with the views.
-- 24 tie cells in the final netlist drive nothing (found by the view check,
-  run T2); their origin was not traced.
-- `make ci` passed on clean clones of commits 045d544 (19 minutes) and
-  e2ad14b (12 minutes) and d98d5cc (13 minutes).
+- The flow at the head of `main` differs from run U1's in the post-route
+  stage: it removes the wires that the main route cut on a pin before each
+  detailed route and drops a redundant pin-access pass (run T2E: no
+  DRT-1231 stop, 0 router markers after round 1, +9.06 ps and +2.20 ps after
+  round 2, on 4 threads). Run U1 still stopped twice in round 1 and spent
+  about 23 minutes on the retries. No clean rebuild has run with the change.
+- Round 1 of the post-route stage still comes out worse than its estimate
+  after the clock repair (run U1: -73.85 ps, -11.03 ps, 781 router markers),
+  and round 2 closes. Splitting the long clock nets before routing was not
+  tried.
+- 24 tie cells drive nothing in the final netlist. `flow/scan_stitch.tcl`
+  deletes the synthesis buffer of each scan output's tie-off and leaves its
+  tie. The fix moves cells in detailed placement, so it waits for a rebuild
+  (`runs/r13_recovery_and_rebuild.rst`).
+- 114 nets are over the flow's slew aim of 256 ps at SS after extraction,
+  the worst at 319.9 ps against the 320 ps limit (pipe A's home record).
+  Sizing meets 59 of them at no timing cost; the sizing step is not in the
+  flow, and 24 home-record nets are driven by the largest OA21.
+- The recovery judges timing through the functional mode. Shift mode's worst
+  path, the register port's command crossing bounded at 888.9 ps in both
+  modes, went from +504.7 to +310.6 ps.
+- The force tables' SRAM clock pins arrive late against the register mean,
+  and the macros' timing views are typical only, so paths through them are
+  estimates.
+- No top level has been timed with the views, and their SDC copies need the
+  sign-off command's SDC library (`at_mean_arrival`).
