@@ -62,7 +62,7 @@ empty. Every own check passes on the recovered database: `make xcheck`,
 
 ## Release 1.0
 
-Release 1.0 is commit @REL@. Both sign-off configurations pass with
+Release 1.0 is commit 3c816f5, with this README line added after it. Both sign-off configurations pass with
 `--release` on run U1's databases and nothing is pending. The post-route
 stage at this commit has one change that run U1 was built without (the
 first open item), so `make signoff` at the release commit has not been run
