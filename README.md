@@ -26,9 +26,12 @@ closed database (synthesis to the final stage), recovers leakage on it in a
 stage of its own, and writes the hand-off views from the recovered database.
 Sign-off U1C (`signoff/pcu.toml`, the closed database) and sign-off U1R
 (`signoff/pcu_recovered.toml`, the recovered database, with a frozen table
-against the closed one) are the sign-off runs of run U1, both with
-`--record --release`; `runs/signoff.csv` holds their figures. The recovered
-database is the database of record.
+against the closed one) are the sign-off runs of run U1. They replaced the
+recipe's own two runs with the same commands under `--release`.
+`runs/signoff.csv` holds sign-off U1C's figures (recorded with
+`--record --only slack,power`) and sign-off T2R2's for the recovered
+configuration, which U1R repeats figure for figure. The recovered database
+is the database of record.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -62,7 +65,7 @@ empty. Every own check passes on the recovered database: `make xcheck`,
 
 ## Release 1.0
 
-Release 1.0 is commit 3c816f5, with this README line added after it. Both sign-off configurations pass with
+Release 1.0 is commit 06a18bb; the commit after it only writes that hash here. Both sign-off configurations pass with
 `--release` on run U1's databases and nothing is pending. The post-route
 stage at this commit has one change that run U1 was built without (the
 first open item), so `make signoff` at the release commit has not been run
@@ -131,7 +134,8 @@ the project's own checks), and the measurements `make xcheck`,
   deletes the synthesis buffer of each scan output's tie-off and leaves its
   tie. The fix moves cells in detailed placement, so it waits for a rebuild
   (`runs/r13_recovery_and_rebuild.rst`).
-- 114 nets are over the flow's slew aim of 256 ps at SS after extraction,
+- On run T2's final database 114 nets are over the flow's slew aim of
+  256 ps at SS after extraction,
   the worst at 319.9 ps against the 320 ps limit (pipe A's home record).
   Sizing meets 59 of them at no timing cost; the sizing step is not in the
   flow, and 24 home-record nets are driven by the largest OA21.
