@@ -65,7 +65,7 @@ empty. Every own check passes on the recovered database: `make xcheck`,
 
 ## Release 1.0
 
-Release 1.0 is commit 06a18bb; the commit after it only writes that hash here. Both sign-off configurations pass with
+Release 1.0 is commit 06a18bb; later commits change only this README. Both sign-off configurations pass with
 `--release` on run U1's databases and nothing is pending. The post-route
 stage at this commit has one change that run U1 was built without (the
 first open item), so `make signoff` at the release commit has not been run
@@ -147,3 +147,5 @@ the project's own checks), and the measurements `make xcheck`,
   estimates.
 - No top level has been timed with the views, and their SDC copies need the
   sign-off command's SDC library (`at_mean_arrival`).
+- `make ci` passed on a clean clone of the release commit 06a18bb (30
+  minutes, with an empty HOME).
