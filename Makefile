@@ -106,6 +106,7 @@ views-check:
 # The flow is rebuilt from synthesis to the closed database, leakage is recovered on it, the
 # views come from the recovered database, and each database has a sign-off configuration of
 # its own. Every check and every measurement runs, and the target fails if any of them fails.
+# The closed database is signed off while the recovery runs on its copy.
 .PHONY: signoff clean-flow
 
 clean-flow:
@@ -118,10 +119,11 @@ signoff: clean-flow
 	$(MAKE) route
 	$(MAKE) eco
 	$(MAKE) final
-	$(MAKE) recover
-	$(MAKE) views $(RECOVERED)
 	status=0; \
-	signoff run signoff/pcu.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/pcu.toml -j $(SIGNOFF_CORES) >$(FLOW_WORK)/signoff_closed.log 2>&1 & closed=$$!; \
+	$(MAKE) recover && $(MAKE) views $(RECOVERED) || status=1; \
+	wait $$closed || status=1; \
+	cat $(FLOW_WORK)/signoff_closed.log; \
 	signoff run signoff/pcu_recovered.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) vt-mix || status=1; \
 	for target in xcheck scan-flush vt-mix clock-report utilization views-check; do \

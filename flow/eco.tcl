@@ -148,14 +148,24 @@ if {$clock_changes == 0 && [dict get $before setup_wns] >= 0 && [dict get $befor
 # one path went from -54.6 to -203.2 ps. What sizing cannot mend gets a buffer halfway along
 # the net, and setup is repaired by sizing, flavour and pin swaps alone.
 source $::env(PCU_FLOW_DIR)/slew_fix.tcl
+# Sizing aims at the flow's slew margin below the 320 ps Liberty limit, since extraction
+# brings nets that the estimate met back toward the limit: run T2's final database had 114
+# nets over 256 ps at SS, the worst at 319.9 ps. Sizing them cost no setup or hold on that
+# database. Splitting still works to the Liberty limit, which a design limit far above it
+# gives back, as do the counts that accept the round.
+set slew_aim [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+set_max_transition $slew_aim [current_design]
 pcu_size_for_slew 3
+set_max_transition 100000 [current_design]
 # The flow holds test_mode at 0, so repair leaves its net alone: sign-off Q3HV found 495 ps
 # of slew at the center's reset multiplexer, 166 um from the pin.
 unset_case_analysis [get_ports test_mode]
 pcu_split_long_nets BUFx6f_ASAP7_75t_L
 pcu_port_net_names
 set_case_analysis 0 [get_ports test_mode]
+set_max_transition $slew_aim [current_design]
 pcu_size_for_slew 2
+set_max_transition 100000 [current_design]
 # The nets that the sizing and the buffers changed are estimated again; the extracted
 # parasitics are read once more for the rest. A split net keeps its old wire in the file, so
 # its first half is timed with the whole wire, which errs on the slow side.

@@ -88,14 +88,21 @@ for {set chain 0} {$chain < $count} {incr chain} {
     set previous [output_net $block $inst]
   }
 
+  # The constant on the scan output reaches it through a synthesis buffer, and the floorplan
+  # gives each buffer its own tie cell, so the old net is cleared back to the tie.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-    set tie [[lindex [$tied getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    set driver [lindex [$tied getITerms] 0]
+    if {![$driver isOutputSignal]} break
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    set input_net [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
+    odb::dbInst_destroy $inst
     odb::dbNet_destroy $tied
+    set tied $input_net
   }
 }
 puts "Scan: $count chains, [llength [dict get $flops clk_reg]] clk_reg and $total clk_core flops, longest $longest"

@@ -42,8 +42,14 @@ proc pcu_size_for_slew {rounds} {
     set drivers {}
     foreach name [pcu_slew_violators] {
       set pin [get_pins -quiet $name]
-      if {$pin eq ""} continue
-      set net [get_nets -quiet -of_objects $pin]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[get_ports -quiet $name] ne ""} {
+        # an output port's net bears the port's name
+        set net [get_nets -quiet $name]
+      } else {
+        continue
+      }
       if {$net eq ""} continue
       foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
         lappend drivers [get_full_name [get_cells -of_objects $driver]]
