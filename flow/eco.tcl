@@ -104,8 +104,25 @@ proc eco_signatures {block} {
 # stand for the rest.
 estimate_parasitics -placement
 eco_extract $::env(RESULTS_DIR)/5_route.odb before
+# The port budgets count from the register nearest the mean clock arrival, which
+# 5_route.sdc froze at the route stage. Each round moves the clock, so the constraints are
+# read again on the extracted arrivals, as sign-off reads them. With the frozen budgets,
+# run U1's closed database read -3.30 ps here against sign-off's +10.12 ps.
+set ::clock_tree_built 1
+source $::env(PCU_SDC_FILE)
+set_propagated_clock [all_clocks]
 set before [eco_timing]
 puts "ECO: before, [eco_format $before]"
+
+# Slew is repaired to the flow's margin below the 320 ps Liberty limit, since extraction
+# brings nets that the estimate met back toward the limit: run T2's final database had 114
+# nets over 256 ps at SS, the worst at 319.9 ps. Only the sizing works to this aim, and a
+# design limit far above the Liberty limit gives the counts that judge the round back.
+set slew_aim [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+set_max_transition $slew_aim [current_design]
+set over_aim [sta::max_slew_violation_count]
+set_max_transition 100000 [current_design]
+puts "ECO: $over_aim pins over the slew aim of $slew_aim ps"
 
 set signatures [eco_signatures $block]
 remove_fillers
@@ -136,7 +153,7 @@ if {$clock_changes} {
 }
 
 if {$clock_changes == 0 && [dict get $before setup_wns] >= 0 && [dict get $before hold_wns] >= 0 &&
-    [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
+    [dict get $before slew] == 0 && [dict get $before capacitance] == 0 && $over_aim == 0} {
   puts "ECO: nothing to repair, 5_route.odb stands"
   exit
 }
@@ -148,12 +165,6 @@ if {$clock_changes == 0 && [dict get $before setup_wns] >= 0 && [dict get $befor
 # one path went from -54.6 to -203.2 ps. What sizing cannot mend gets a buffer halfway along
 # the net, and setup is repaired by sizing, flavour and pin swaps alone.
 source $::env(PCU_FLOW_DIR)/slew_fix.tcl
-# Sizing aims at the flow's slew margin below the 320 ps Liberty limit, since extraction
-# brings nets that the estimate met back toward the limit: run T2's final database had 114
-# nets over 256 ps at SS, the worst at 319.9 ps. Sizing them cost no setup or hold on that
-# database. Splitting still works to the Liberty limit, which a design limit far above it
-# gives back, as do the counts that accept the round.
-set slew_aim [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
 set_max_transition $slew_aim [current_design]
 pcu_size_for_slew 3
 set_max_transition 100000 [current_design]
