@@ -51,9 +51,10 @@ route:
 # Post-route repair of what the routed, extracted database still misses. Each round rewrites
 # 5_route.odb only when it changed something and came out better, and the routed original is
 # kept beside it. The second round repairs the nets that the first one added, on their own
-# extracted wires, and what a round that repaired the clock gave back. A third round changed
-# 10 nets and no figure in run T1, so two are run.
-ECO_ROUNDS ?= 2
+# extracted wires, and what a round that repaired the clock gave back. Run V1's second round
+# ended at -4.95 ps on one endpoint, so a third runs; on a closed database it finds nothing
+# to do, or sizes the drivers of pins over the slew aim.
+ECO_ROUNDS ?= 3
 ECO_SCRIPT ?= $(CURDIR)/flow/eco.tcl
 
 eco:

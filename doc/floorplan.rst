@@ -215,9 +215,11 @@ table address whose short path joins the adder path two gates before the pin.
 a delay cell in front of the first input pin whose setup slack can carry it.
 
 ``make eco`` (``flow/eco.tcl``) is the post-route stage, run in three rounds.
-Each round extracts the routed database in a session of its own and reads
-setup, hold, slew and capacitance at both corners. Repairs keep the routed
-wires wherever they can:
+Each round extracts the routed database in a session of its own, reads the
+constraints again on the extracted clock arrivals (the port budgets count
+from the register nearest the mean arrival, which the written SDC of the
+route stage had frozen), and reads setup, hold, slew and capacitance at both
+corners. Repairs keep the routed wires wherever they can:
 
 - The clock comes first (``flow/clock_repair.tcl``). Port registers that an
   earlier round delayed for useful skew take their clock from the buffer's
@@ -228,13 +230,14 @@ wires wherever they can:
   whose registers come more than 10 ps after the mean of all ``clk_core``
   registers gets the next smaller delay cell behind it. The SDC is then read
   again, so that the port budgets count from the new mean.
-- Slew is repaired by sizing the driver of each net over the limit, the next
-  size up of the same function and flavour, which leaves the net's extracted
-  wire as it is (``flow/slew_fix.tcl``). A net still over the limit at the
-  largest size, such as the compactor's 100 um home-record nets on OA21x2
-  cells or the test_mode pin's 166 um net, gets a buffer halfway along it,
-  if its driver has 100 ps of setup slack, or 40 ps where the net has one or
-  two loads.
+- Slew is repaired by sizing the driver of each net over 256 ps, the flow's
+  80% aim below the 320 ps limit, to the next size up of the same function
+  and flavour, which leaves the net's extracted wire as it is
+  (``flow/slew_fix.tcl``). A net still over the 320 ps limit at the largest
+  size, such as the compactor's 100 um home-record nets on OA21x2 cells or
+  the test_mode pin's 166 um net, gets a buffer halfway along it, if its
+  driver has 100 ps of setup slack, or 40 ps where the net has one or two
+  loads. A round also runs when the only miss is a pin over the aim.
 - Setup is repaired by sizing, flavour and pin swaps alone. A register that
   keeps less than 20 ps, and whose own outputs have slack to spare, takes its
   clock through one or two buffers in front of its clock pin
@@ -248,23 +251,30 @@ wires wherever they can:
 
 Only new and changed cells are legalized, only the nets whose pins were
 added, removed or moved lose their wires, and those are routed again globally
-and in detail after pin access is computed afresh. A flavour swap keeps the
-cell's footprint and pins, so it costs no net its wires. Detailed routing
-stops now and then on a compactor scan-enable pin without an access point
-(DRT-1231, in runs R1, S2 and R2); the wires of every net on that cell and
-on the cells beside it are then removed and routing starts again. After four
-stops every signal wire is removed and the block is routed again in detail
-along the kept global routes, which moved run R1E's long lane-select paths by
-up to 40 ps. The router holds the clock nets to their non-default rule's
-double spacing, while sign-off holds them to the LEF's, so its own report
-lists markers that sign-off's routing check does not find: 71 on run R1G,
-and 164 on run S2 (99 of them between a clock net and its neighbor), both
-passed by sign-off's routing check. Routing the marked nets again, or the
-whole block along the same global routes, gave run S2 the same 164 markers
-and took setup from +6.1 to -37.6 ps. The router's count is therefore logged
-and left to sign-off. A round replaces the routed database only when setup
-and hold end no worse (unless the round repaired the clock) and no slew or
-capacitance miss is added; the routed original stays beside it as
+and in detail. A flavour swap keeps the cell's footprint and pins, so it
+costs no net its wires.
+
+The main route cuts wires at the edges of its first-pass workers and stores
+each cut as a wire end without extension. Where such an end lies on a pin,
+incremental routing makes the pin a terminal of the worker that holds the
+end, and a worker whose box misses the pin's access points stops the router
+(DRT-1231, on compactor scan-enable pins in runs R1, S2, R2, T2 and U1). The
+nets with such an end on one of their own pins therefore lose their wires
+before each detailed route. Should the router still stop, the wires of every
+net on the stopped cell and on the cells beside it are removed and routing
+starts again, and after four stops every signal wire is removed and the block
+is routed again in detail along the kept global routes.
+
+The router holds the clock nets to their non-default rule's double spacing,
+while sign-off holds them to the LEF's, so its own report lists markers that
+sign-off's routing check does not find: 71 on run R1G, and 164 on run S2 (99
+of them between a clock net and its neighbor), both passed by sign-off's
+routing check. Routing the marked nets again, or the whole block along the
+same global routes, gave run S2 the same 164 markers and took setup from
++6.1 to -37.6 ps. The router's count is therefore logged and left to
+sign-off. A round replaces the routed database only when setup and hold end
+no worse (unless the round repaired the clock) and no slew or capacitance
+miss is added; the routed original stays beside it as
 ``5_route_pre_eco.odb``.
 
 Earlier forms of the stage failed. Routing every signal net again moved
@@ -275,20 +285,20 @@ lane-select nets, which came out slower once routed (trial E1 on run Q3H:
 stopped the resizer (RSZ-0074, a route that reached three of four pins,
 trial E2).
 
-The final stage (``flow/final_pre.tcl``) swaps cells with slack to spare to
-a slower flavour on the extracted routed database (``flow/vt_recover.tcl``;
-``PCU_VT_RECOVER=0`` leaves it out). A swap keeps 10 ps of setup slack on every path it
-touches, and setup, hold, slew and capacitance may end no worse than they
-started. The flavours' LEF views differ only in their threshold layers, yet on
-run Q3H the swapped database's wires came out changed in the written DEF, and
-sign-off found 23,583 M2 minimum-area violations, 4,047 M3 corner-spacing
-violations and 7 wires missing from the GDS that the same database without
-the swaps does not have. The cause was the extraction that the recovery ran
-in the stage's own session before the database was written: OpenRCX
-re-encodes the wires that it extracts. The recovery now extracts in a session
-of its own; so run on run Q3H it swapped 12,440 cells, took leakage at SS
-from 2.52 to 2.14 mW, and the database passed sign-off's routing, DRC and LVS
-checks (sign-off Q3HV), so the flow now runs it by default.
+``make final`` writes the closed database. ``make recover`` then swaps cells
+with slack to spare to a slower flavour on a copy of it
+(``flow/vt_recover.tcl``, in ``build/recovered``), and the final report
+writes the recovered database's netlist, parasitics, IR report and GDS.
+Setup and hold may end no worse than the closed database's worst figures,
+each batch of swaps is judged on a full timing search, and slew and
+capacitance may end no worse than they started. The flavours' LEF views
+differ only in their threshold layers, yet on run Q3H the swapped database's
+wires came out changed in the written DEF, and sign-off found 23,583 M2
+minimum-area violations, 4,047 M3 corner-spacing violations and 7 wires
+missing from the GDS. The cause was an extraction in the recovery's own
+session before the database was written: OpenRCX re-encodes the wires that
+it extracts. The recovery therefore reads parasitics extracted in a session
+of its own.
 
 Power grid
 ----------

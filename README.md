@@ -110,7 +110,7 @@ floorplan and scan targets (`make floorplan-check`), and runs
 calls it.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco` (post-route repair, two rounds), `make final` (the
+`make route`, `make eco` (post-route repair, three rounds), `make final` (the
 closed database and its GDS), `make recover` (leakage recovery into
 `build/recovered`), `make views`, `make views-check`, `make signoff` (a
 clean rebuild, both databases, the views, both sign-off configurations and
