@@ -148,3 +148,13 @@ on the placed database. Area is standard-cell area without macros.
      - U1: 781 after round 1, 0 after round 2; T2E: 0 after both rounds; sign-off routing, DRC and LVS pass (U1C, U1R)
      - 9,949 (U1), final
      - ``r13_recovery_and_rebuild.rst``
+   * - r14
+     - f6e20a1, 3d4b710 and de4d41f (V1), 3d4b710 (V1S, V2)
+     - ``make signoff`` from an empty work folder with the tie, slew-aim and port-budget fixes, through three post-route rounds (V1); one round on run U1's closed database (V1S); clock repair before global routing, stopped in detailed routing (V2)
+     - -16.8 (V1, global route); -33.8, -41.3, -4.95, +16.8 (V1 rounds, own extraction); -16.8 (V2, global route)
+     - 0 (V1, round 3)
+     - +3.0 (V1, round 3, own extraction, both corners); +10.0 (V2, global route)
+     - 0 (V1)
+     - 0 in the router's report after each of V1's three rounds and V1S's round
+     - not yet read (V1's final stage running)
+     - ``r14_rebuild_at_fixes.rst``
