@@ -21,11 +21,11 @@ reason = "leakage recovery swaps cells to a slower flavour of the same size on t
 
 # GOALS
 # The recovery gives no timing back: the worst setup and hold slack over both modes and every
-# corner stay at least those of the closed database (sign-off T2C).
+# corner stay at least those of the closed database (sign-off V1C, run V1).
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.01012
+min = 0.016833
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.002204
+min = 0.003013
