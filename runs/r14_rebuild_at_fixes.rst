@@ -175,5 +175,39 @@ post-route round 2            12:16     42
 post-route round 3            13:19     39
 ============================  ========  ========  ===========================
 
-The final stage, the recovery and both sign-off runs of run V1 were still
-running when this record was written.
+Sign-off of run V1
+~~~~~~~~~~~~~~~~~~
+
+Sign-off V1C (``signoff run signoff/pcu.toml``, the closed database, 21
+minutes beside the recovery) gave SIGNOFF PASS with 29 checks passed, and
+frozen, antenna, rebuilt, levels and faults not applicable
+(``runs/r14_signoff.txt``). The goals of ``signoff/pcu_recovered.toml`` were
+then set to its worst setup and hold slack (commit cf69e79), before the
+recovered database's sign-off started.
+
+=====================================  ==============  ==============
+figure (sign-off)                      U1C (closed)    V1C (closed)
+=====================================  ==============  ==============
+func setup SS / TT / FF                +10.1 / +116.2  +16.8 / +144.0
+                                       / +177.0 ps     / +210.2 ps
+func hold SS / TT / FF                 +21.4 / +8.5    +18.9 / +9.3
+                                       / +2.2 ps       / +3.0 ps
+shift setup SS / FF                    +504.7 /        +503.2 /
+                                       +676.7 ps       +674.9 ps
+worst data slew at SS                  319.9 ps        316.9 ps
+port registers from the mean, SS       22.2 ps         26.1 ps
+clock slew at TT                       36.0 ps         40.2 ps
+power at TT, workload activity         73.83 mW        73.90 mW
+leakage at TT                          1.281 mW        1.282 mW
+static IR drop VDD / VSS               2.30 / 1.66%    2.35 / 1.66%
+standard cells, area                   69,187,         69,176,
+                                       9,949 um2       9,952 um2
+=====================================  ==============  ==============
+
+The worst data slew is still pipe A's home record (``u_pipe_a/home0[15]``,
+316.9 ps at SS against 320 ps). Its driver is the largest OA21, so the
+sizing cannot reach the aim there, and splitting the net waits for the
+Liberty limit because the split home records cost up to 26 ps of setup on
+run T2.
+
+RECOVERED
