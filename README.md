@@ -28,9 +28,9 @@ Sign-off U1C (`signoff/pcu.toml`, the closed database) and sign-off U1R
 (`signoff/pcu_recovered.toml`, the recovered database, with a frozen table
 against the closed one) are the sign-off runs of run U1. They replaced the
 recipe's own two runs with the same commands under `--release`.
-`runs/signoff.csv` holds sign-off U1C's figures (recorded with
-`--record --only slack,power`) and sign-off T2R2's for the recovered
-configuration, which U1R repeats figure for figure. The recovered database
+`runs/signoff.csv` now holds sign-off V1C's figures for the closed
+configuration (run V1, `--record`) and sign-off T2R2's for the recovered
+one, which U1R repeats figure for figure. The recovered database
 is the database of record.
 
 | target | required | measured | run |
@@ -121,11 +121,13 @@ the project's own checks), and the measurements `make xcheck`,
 
 ## Open items
 
-- Run V1 (`make signoff` at the commits that hold the post-route fixes,
-  `runs/r14_rebuild_at_fixes.rst`) needed a third post-route round: round 2
-  ended at -4.95 ps on one endpoint, round 3 at +16.83 ps and +3.01 ps (own
-  extraction). Its sign-off had not ended when this README was last
-  written, so the table above is still run U1's.
+- Run V1 (`make signoff` from an empty work folder at the commits that hold
+  the post-route fixes, `runs/r14_rebuild_at_fixes.rst`) needed a third
+  post-route round (round 2 ended at -4.95 ps on one endpoint, round 3 at
+  +16.83 ps). Its closed database gives SIGNOFF PASS (sign-off V1C: setup
+  +16.8 ps, hold +3.0 ps, 29 passed, `runs/r14_signoff.txt`), and
+  `runs/signoff.csv` holds sign-off V1C's figures. The table above stays run
+  U1's until the recovered database of run V1 is signed off.
 - The post-route rounds start far below the estimate before them, because
   four clock nets and the port registers' clock are much worse once routed
   (run U1: 80.5 ps from the mean against 24.8 ps on the tree's estimate).
