@@ -210,4 +210,16 @@ sizing cannot reach the aim there, and splitting the net waits for the
 Liberty limit because the split home records cost up to 26 ps of setup on
 run T2.
 
-RECOVERED
+The recovery on run V1's closed database started at 13:31. At 14:39 it had
+kept 11,428 swaps in 124 batches, at a setup WNS of 17.07 ps by its own
+extraction. The recovered database's sign-off, the views and the own checks
+on it had not run when this record was last written.
+
+Open
+----
+
+- Run V1's recovered database is not yet signed off, so run U1 stays the
+  database of record.
+- The clock repair on a first global route (trial V2) is not in the flow.
+- The tap rebalance made one delay cell smaller in rounds 2 and 3, and a
+  round that changes the clock is accepted without the setup check.
