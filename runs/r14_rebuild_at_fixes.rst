@@ -178,6 +178,11 @@ post-route round 3            13:19     39
 Sign-off of run V1
 ~~~~~~~~~~~~~~~~~~
 
+.. image:: r14_units.png
+
+The closed database of run V1 (``make picture``): standard cells by unit,
+the macros and each unit's cell count.
+
 Sign-off V1C (``signoff run signoff/pcu.toml``, the closed database, 21
 minutes beside the recovery) gave SIGNOFF PASS with 29 checks passed, and
 frozen, antenna, rebuilt, levels and faults not applicable
