@@ -242,7 +242,11 @@ puts "Vt recovery: before, [vt_format $start]"
 # A twin has the same name in RVT (or LVT for an SLVT cell), the same size, and a view in
 # every corner. Cells of the clock network keep their flavour.
 set db [ord::get_db]
-set setup_margin 10.0 ;# ps kept on every path a swap touches
+# Every path a swap touches keeps 10 ps of setup slack, or the closed database's setup WNS
+# where that is larger. On run V1's closed database (setup WNS 16.83 ps) a 10 ps margin let
+# swaps take touched paths to 10 to 16.8 ps, below the WNS limit, so batches broke and were
+# halved down to single swaps: 159 batches in 80 minutes, still not done.
+set setup_margin [expr {max(10.0, [dict get $start setup_wns])}]
 set twins {}
 set low_vt 0
 set candidates {}
@@ -293,7 +297,8 @@ if {$low_vt > 0 && $twin_count == 0} {
   utl::error FLW 916 "Vt recovery: none of the [dict size $twins] LVT and SLVT cell types has an RVT or LVT twin in the loaded libraries"
 }
 set candidates [lsort -real -decreasing -index 0 [lsort -index 1 $candidates]]
-puts "Vt recovery: $low_vt LVT and SLVT cells, $twin_count of [dict size $twins] types with a twin, [llength $candidates] candidates with $setup_margin ps of setup slack or more"
+puts [format "Vt recovery: %d LVT and SLVT cells, %d of %d types with a twin, %d candidates with %.2f ps of setup slack or more" \
+  $low_vt $twin_count [dict size $twins] [llength $candidates] $setup_margin]
 
 # LIMITS
 # No timing figure may end worse than on the closed database. With the setup limit at the
