@@ -88,6 +88,63 @@ proc vt_touched_slack {inst} {
   return $worst
 }
 
+# Registers keep their flavour, because a register of another flavour loads the clock with
+# another pin capacitance (SDFHx1 CLK at SS: 0.462 fF LVT, 0.448 fF RVT). That moves the clock
+# arrivals and can move the register nearest the mean arrival, from which the port budgets
+# count. On run V1's recovered database sign-off timed force_ready from a register 8 ps later
+# than on the closed one. The cells between a port and its registers keep theirs as well,
+# because this session picks that register over both corners and sign-off over one corner at
+# a time, so their budgets differ (run V1's closed database: force_ready to u_drain/left0[3]
+# read 54.3 ps here and 45.1 ps in a session of the slow corner alone). The recovery then
+# leaves every clock arrival and every port path as closed. Constant pins carry no path.
+proc vt_clocked {inst} {
+  if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} { return 1 }
+  foreach pin [vt_pins $inst] {
+    if {[sta::is_clock $pin]} { return 1 }
+  }
+  return 0
+}
+
+proc vt_port_cells {} {
+  set found [dict create]
+  set seen {}
+  set queue {}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [$clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set direction [expr {[$bterm getIoType] eq "OUTPUT" ? "backward" : "forward"}]
+    lappend queue [list $direction [sta::find_net [[$bterm getNet] getName]]]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item direction net
+    if {$net eq "NULL" || [dict exists $seen $direction,[get_full_name $net]]} continue
+    dict set seen $direction,[get_full_name $net] 1
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      set inst [$other instance]
+      if {$inst eq "NULL" || ![$inst is_leaf]} continue
+      if {$direction eq "forward" && ![$other is_load]} continue
+      if {$direction eq "backward" && ![$other is_driver]} continue
+      if {[sta::pin_sim_logic_value $other] in {0 1} || [vt_clocked $inst]} continue
+      dict set found [[sta::sta_to_db_inst $inst] getName] 1
+      foreach next [vt_pins $inst] {
+        set pin_direction [sta::pin_direction $next]
+        if {($direction eq "forward" && $pin_direction eq "output") || ($direction eq "backward" && $pin_direction eq "input")} {
+          lappend queue [list $direction [$next net]]
+        }
+      }
+    }
+    $iterator finish
+  }
+  return $found
+}
+
 # A weaker driver must not break the slew or capacitance limit on the nets it drives.
 proc vt_drive_ok {inst} {
   set scenes [sta::scenes]
@@ -242,6 +299,8 @@ puts "Vt recovery: before, [vt_format $start]"
 # A twin has the same name in RVT (or LVT for an SLVT cell), the same size, and a view in
 # every corner. Cells of the clock network keep their flavour.
 set db [ord::get_db]
+set port_cells [vt_port_cells]
+puts "Vt recovery: [dict size $port_cells] cells on port paths keep their flavour"
 # Every path a swap touches keeps 10 ps of setup slack, or the closed database's setup WNS
 # where that is larger. On run V1's closed database (setup WNS 16.83 ps) a 10 ps margin let
 # swaps take touched paths to 10 to 16.8 ps, below the WNS limit, so batches broke and were
@@ -276,15 +335,8 @@ foreach inst [sta::network_leaf_instances] {
   set twin [dict get $twins $name]
   if {$twin eq "NULL" || [$dbinst isDoNotTouch] || [string match ICG* $name]} continue
 
-  # clock network
-  set clock 0
-  foreach pin [vt_pins $inst] {
-    if {![sta::is_clock $pin]} continue
-    if {[sta::pin_direction $pin] ne "input" || ![sta::liberty_port_property [$pin liberty_port] is_register_clock]} {
-      set clock 1
-    }
-  }
-  if {$clock} continue
+  # clock network, registers and port paths
+  if {[vt_clocked $inst] || [dict exists $port_cells [$dbinst getName]]} continue
 
   # touched paths and drive limits
   set slack [vt_touched_slack $inst]
