@@ -14,7 +14,9 @@ V1S      one post-route round on run U1's closed database (4 threads)    3d4b710
 V1       ``make signoff`` from an empty work folder                      f6e20a1,
                                                                          see below
 V2       trial: clock repair on a first global route, from run V1's      3d4b710 and
-         tree database (4 threads)                                       a trial hook
+         tree database (4 threads to global route, 8 after)              a trial hook
+V1R1     leakage recovery on run V1's closed database, its sign-off      3c1a729
+V1R2     the recovery again, registers and port paths kept               32caceb
 =======  ==============================================================  ===========
 
 Floating tie cells
@@ -123,9 +125,30 @@ hold WNS                    -4.12 ps     +10.01 ps
 wire length                 703,548 um   702,796 um
 ==========================  ===========  ===========
 
-The trial was stopped in detailed routing to free the cores for run V1, so it
-does not show what the first post-route round gains. The hook is not in the
-flow.
+Trial V2 was then taken through detailed routing and two post-route rounds
+(8 threads, at commit 3d4b710 with the trial hook). The routed database
+starts the rounds with hold met, but setup is as far from the global-route
+estimate as in run V1, and two rounds do not close it:
+
+=============================  =====================  =====================
+own extraction, both corners   run V1                 trial V2
+=============================  =====================  =====================
+routed, before round 1         -33.76 / -458.3 ps,    -35.32 / -239.0 ps,
+(setup WNS / TNS, hold)        hold -8.56 ps          hold +4.07 ps
+clock repair in round 1        4 nets split           1 net split
+after round 1                  -41.30 / -150.8 ps,    -38.44 / -64.7 ps,
+                               hold +1.84 ps          hold +4.01 ps
+after round 2                  -4.95 ps, hold +3.01   -13.73 ps, hold +4.01
+=============================  =====================  =====================
+
+The clock is no longer the cause. Round 1 of trial V2 split one clock net
+(52% over its slew limit) and found the port registers at most 35.7 ps from
+the mean. What remains is the data wires: the worst setup slack drops from
+-16.8 ps on global routes to -35.3 ps once routed in both runs, and each
+round's repair adds wires that the next round sees extracted for the first
+time. Moving the clock repair before global routing therefore cures hold and
+halves TNS, but it does not bring the block to two rounds. Its hook is not in
+the flow, and the third round stays.
 
 Run V1
 ------
@@ -173,7 +196,16 @@ detailed route                10:47     66
 post-route round 1            11:34     46
 post-route round 2            12:16     42
 post-route round 3            13:19     39
+final stage                   13:31     12
+recovery V1R2 and views       18:02     28        at commit 32caceb
+sign-off V1R2                 18:20     18
+own checks                    18:27     7
 ============================  ========  ========  ===========================
+
+The recovery and what follows it ran again from the closed database, after
+the first recovery (V1R1, 15:30 to 16:42) had failed its sign-off. The
+closed database, and with it every stage up to the final one, is the same
+for both.
 
 Sign-off of run V1
 ~~~~~~~~~~~~~~~~~~
@@ -215,16 +247,122 @@ sizing cannot reach the aim there, and splitting the net waits for the
 Liberty limit because the split home records cost up to 26 ps of setup on
 run T2.
 
-The recovery on run V1's closed database started at 13:31. At 14:39 it had
-kept 11,428 swaps in 124 batches, at a setup WNS of 17.07 ps by its own
-extraction. The recovered database's sign-off, the views and the own checks
-on it had not run when this record was last written.
+Leakage recovery on run V1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first recovery on run V1's closed database (commit de4d41f) had not
+ended after 80 minutes and 159 batches. Its batches broke again and again on
+the setup limit and were halved down to single swaps:
+
+.. code-block:: text
+
+   Vt recovery: batch 5, 2000 tried, setup_wns broken, 7996 swapped in all, setup WNS 11.78 ps
+   Vt recovery: batch 6, 703 tried, setup_wns broken, 7996 swapped in all, setup WNS 11.78 ps
+   Vt recovery: batch 158, 23 tried, setup_wns broken, 11757 swapped in all, setup WNS 14.24 ps
+
+Every path that a swap touches had to keep 10 ps, while the limit was the
+closed database's setup WNS of 16.83 ps, so each swap that left a path
+between the two broke its batch. The margin is now the larger of 10 ps and
+the closed WNS (commit 3c1a729). Recovery V1R1 then ended in 23 minutes with
+13,802 swaps, setup +17.05 ps and hold +4.33 ps by its own extraction, but
+its sign-off failed one goal:
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail setup_slack_ns: 0.01501 (at least 0.016833)
+   SIGNOFF FAIL pcu_recovered (not signed off): 29 passed; failed: goals
+
+The path was ``force_ready`` to ``u_drain/left0[3]``, an input port path. The
+port budgets count from the register nearest the mean clock arrival
+(``at_mean_arrival``). 6,330 of the swaps were registers, and a register of
+another flavour loads its clock net with another pin capacitance (SDFHx1
+CLK at SS 0.462 fF LVT, 0.448 fF RVT). The arrivals moved by a fraction of a
+picosecond, enough to change the reference register. Timed at the slow
+corner alone with the constraints read again, the input budget started
+8.2 ps later on the recovered database (929.67 to 937.86 ps at the
+``force_ready`` input), and the recovery had judged the path on the closed
+database's reference. A second fault hides behind it. The recovery's session
+loads both corners and takes the register nearest the mean at both, while
+sign-off times one corner a session. On the closed database the same path read
+54.3 ps in the recovery's session and 45.1 ps in a session of the slow
+corner alone, so the recovery saw every input path too optimistic.
+
+Registers, the clock network and every cell between a port and its registers
+now keep their flavour (commit 32caceb, 2,272 cells on port paths). The
+clock arrivals and the port paths then stay exactly as closed. Recovery V1R2:
+
+.. code-block:: text
+
+   Vt recovery: 2272 cells on port paths keep their flavour
+   Vt recovery: 31610 LVT and SLVT cells, 151 of 151 types with a twin, 20082 candidates with 16.83 ps of setup slack or more
+   Vt recovery: 6692 of 20082 candidates swapped in 18 batches, 1 of them split
+   Vt recovery: leakage at slow 2.519 mW before, 2.269 mW after, standard cells 1.488 and 1.238 mW
+   Vt recovery: after, setup WNS 16.85 ps, TNS 0.00 ps (slow), hold WNS 3.01 ps, TNS 0.00 ps (fast)
+   Vt recovery: 740 s
+
+Sign-off V1R2 (``signoff run signoff/pcu_recovered.toml``) gave SIGNOFF PASS
+with 30 checks passed, the frozen table included, and antenna, rebuilt,
+levels and faults not applicable. A second run with ``--record`` wrote the
+recovered rows of ``runs/signoff.csv``. Every own check passed on the
+recovered database: ``make xcheck``, ``make scan-flush`` (24 chains, longest
+385), ``make vt-mix``, ``make clock-report``, ``make utilization``, ``make
+views-check`` and ``make throughput``.
+
+The port registers' spread (27.4 ps) and the clock slew (40.2 ps) are the
+same in both sign-offs to the last digit, since no cell of the clock
+network changed.
+
+=====================================  =============  =============  =============
+figure (sign-off, TNS 0 everywhere)    V1C (closed)   V1R1           V1R2
+                                                      (recovered,    (recovered,
+                                                      failed)        signed off)
+=====================================  =============  =============  =============
+func setup SS                          +16.83 ps      +15.01 ps      +16.85 ps
+func setup TT                          +144.0 ps      +143.6 ps      +144.0 ps
+func setup FF                          +210.2 ps      +210.6 ps      +210.2 ps
+func hold SS                           +18.9 ps       +19.5 ps       +18.9 ps
+func hold FF                           +3.0 ps        +4.3 ps        +3.0 ps
+shift setup SS                         +503.2 ps      +309.5 ps      +369.8 ps
+shift setup FF                         +674.9 ps      +612.8 ps      +630.5 ps
+shift hold SS / FF                     +18.9 / +3.0   +19.5 / +4.3   +18.9 / +3.0
+power at TT, workload activity         73.90 mW       73.56 mW       73.74 mW
+leakage at TT, workload activity       1.282 mW       1.208 mW       1.230 mW
+leakage at SS, recovery's report       2.519 mW       2.091 mW       2.269 mW
+cells swapped                                         13,802         6,692
+=====================================  =============  =============  =============
+
+The Vt mix, by ``make vt-mix`` on each database of run V1:
+
+========  =====================================  =====================================
+flavour   closed                                 recovered (V1R2)
+--------  -------------------------------------  -------------------------------------
+\         cells            area (um2)            cells            area (um2)
+========  =====================================  =====================================
+RVT       37,566 (54.3%)   3,844.0 (38.6%)       44,258 (64.0%)   4,533.9 (45.6%)
+LVT       14,974 (21.6%)   4,110.7 (41.3%)       12,513 (18.1%)   3,869.6 (38.9%)
+SLVT      16,636 (24.0%)   1,997.8 (20.1%)       12,405 (17.9%)   1,549.0 (15.6%)
+total     69,176           9,952.5               69,176           9,952.5
+========  =====================================  =====================================
+
+At SS with the workload's activity (``make power-ss``), the standard cells
+draw 18.04 mW closed and 17.56 mW recovered, of which leakage is 1.71 and
+1.39 mW, and the block 71.81 and 71.33 mW.
+
+The recovery does not judge shift mode. Its worst path there, the register
+port's command crossing to ``u_config``, bounded at 888.9 ps in both modes,
+gave 133 ps back at SS and keeps +369.8 ps.
 
 Open
 ----
 
-- Run V1's recovered database is not yet signed off, so run U1 stays the
-  database of record.
-- The clock repair on a first global route (trial V2) is not in the flow.
+- Run V1 needed three post-route rounds, and the clock repair on a first
+  global route (trial V2) does not bring that to two. The hook is not in the
+  flow.
 - The tap rebalance made one delay cell smaller in rounds 2 and 3, and a
   round that changes the clock is accepted without the setup check.
+- The recovery keeps registers and port paths at their flavour. Swapping
+  registers safely would need the port budgets judged as sign-off takes
+  them, one corner a session, with the reference register chosen again
+  after each batch.
+- The recovery does not judge shift mode (+503.2 to +369.8 ps at SS).

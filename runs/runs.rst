@@ -149,12 +149,12 @@ on the placed database. Area is standard-cell area without macros.
      - 9,949 (U1), final
      - ``r13_recovery_and_rebuild.rst``
    * - r14
-     - f6e20a1, 3d4b710 and de4d41f (V1), 3d4b710 (V1S, V2)
-     - ``make signoff`` from an empty work folder with the tie, slew-aim and port-budget fixes, through three post-route rounds (V1); one round on run U1's closed database (V1S); clock repair before global routing, stopped in detailed routing (V2)
-     - -16.8 (V1, global route); -33.8, -41.3, -4.95, +16.8 (V1 rounds, own extraction); -16.8 (V2, global route)
-     - 0 (V1, round 3)
-     - +3.0 (V1, round 3, own extraction, both corners); +10.0 (V2, global route)
+     - f6e20a1, 3d4b710 and de4d41f (V1 to the closed database), 3c1a729 (V1R1), 32caceb (V1R2), 3d4b710 (V1S, V2)
+     - ``make signoff`` from an empty work folder with the tie, slew-aim and port-budget fixes, three post-route rounds (V1); recovery with registers swapped, its sign-off failed the setup goal (V1R1); recovery with registers and port paths kept, SIGNOFF PASS (V1R2); one round on run U1's closed database (V1S); clock repair before global routing, through two post-route rounds (V2)
+     - -16.8 (V1, global route); -33.8, -41.3, -4.95, +16.8 (V1 rounds, own extraction); +16.8 (V1C), +15.0 (V1R1), +16.8 (V1R2, sign-off); -16.8, -35.3, -38.4, -13.7 (V2, global route and rounds)
+     - 0 (V1, round 3; V1C; V1R2)
+     - +3.0 (V1C, V1R2, sign-off, FF); met in both modes at every corner; +10.0 (V2, global route)
      - 0 (V1)
-     - 0 in the router's report after each of V1's three rounds and V1S's round
-     - not yet read (V1's final stage running)
+     - 0 in the router's report after each of V1's three rounds and V1S's round; sign-off routing, DRC and LVS pass (V1C, V1R2)
+     - 9,952 (V1), final
      - ``r14_rebuild_at_fixes.rst``

@@ -10,66 +10,66 @@ port after each pass. It is a flat ASAP7 block timed at 1.125 GHz, with
 eight SRAM macros, placed 64 times on the chip between the particle cache
 (north) and the integration unit (south).
 
-![standard cells by unit and the eight macros, run U1](runs/r13_units.png)
+![standard cells by unit and the eight macros, run V1](runs/r14_units.png)
 
-The leakage-recovered database of run U1, drawn by `make picture`
+The closed database of run V1, drawn by `make picture`
 (`flow/unit_picture.py`): each standard cell in the color of its unit, the
-macros as dark boxes, and the key with each unit's cell count below.
+macros as dark boxes, and the key with each unit's cell count below. The
+leakage recovery moves no cell, so the recovered database looks the same.
 
 ## Targets and results
 
-Run U1 is `make signoff` from an empty work folder, at commit 953d35c
-through the post-route stage and at commit 457e809 from the final stage on
-(the later commits change only the recovery's limits and the views' reading
-of the constraints; `runs/r13_recovery_and_rebuild.rst`). It builds the
-closed database (synthesis to the final stage), recovers leakage on it in a
-stage of its own, and writes the hand-off views from the recovered database.
-Sign-off U1C (`signoff/pcu.toml`, the closed database) and sign-off U1R
+Run V1 is `make signoff` from an empty work folder at the commits that hold
+the post-route fixes (`runs/r14_rebuild_at_fixes.rst`, with the time of each
+stage). It builds the closed database (synthesis to the final stage, three
+post-route rounds), recovers leakage on it in a stage of its own, and writes
+the hand-off views from the recovered database. Sign-off V1C
+(`signoff/pcu.toml`, the closed database) and sign-off V1R2
 (`signoff/pcu_recovered.toml`, the recovered database, with a frozen table
-against the closed one) are the sign-off runs of run U1. They replaced the
-recipe's own two runs with the same commands under `--release`.
-`runs/signoff.csv` now holds sign-off V1C's figures for the closed
-configuration (run V1, `--record`) and sign-off T2R2's for the recovered
-one, which U1R repeats figure for figure. The recovered database
-is the database of record.
+against the closed one and goals at V1C's worst slack) are its sign-off
+runs. The recovery of commit 32caceb ran on the closed database after the
+first recovered sign-off (V1R1) failed its setup goal by 1.8 ps, and
+`runs/signoff.csv` holds the figures of V1C and V1R2 (both `--record`). The
+recovered database is the database of record.
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | met: `func` SS +10.4 ps (TNS 0), TT +118.9 ps, FF +176.7 ps; `shift` SS +310.6 ps | sign-off U1R |
-| hold | met at FF with 8 ps uncertainty | met in both modes at every corner (SS +21.4 ps, TT +8.5 ps, FF +2.8 ps) | sign-off U1R |
-| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off U1R |
-| leakage recovery | no timing given back | worst setup +10.1 to +10.4 ps, worst hold +2.2 to +2.8 ps over both modes and every corner; 12,640 cells swapped, 0 moved, 0 nets rerouted | sign-off U1C against U1R |
-| Vt mix | at least 32% RVT, at most 28% SLVT | 72.5% RVT, 9.4% LVT, 18.1% SLVT by count (67.3%, 16.9%, 15.8% by area); closed database 54.3%, 21.7%, 24.0% | `make vt-mix` in run U1 |
-| pair tests per lane per cycle | at least 0.75 | 0.91 (5.47 tests a cycle, 6 lanes), at gate level on the recovered netlist and in the RTL bench | `make throughput` on sign-off U1R |
-| survivors of the coarse test | 25% to 26% | 25.51% | sign-off U1R |
-| cells | about 50,000 | 61,525 at synthesis; 69,187 standard cells in the final database | sign-off U1R |
-| outline | 5:1, fixed at RTL freeze | 338.85 x 67.77 um (22,963.9 um2, 5.00:1) | sign-off U1R |
-| utilization | 54% at the floorplan | 60.1% final | `make utilization` in run U1 |
-| scan | full scan, chains of at most about 600 | 24 chains, longest 387, all flush on the final netlist | `make scan-flush` in run U1 |
-| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | met: worst +22.2 ps at SS, +18.7 ps at FF; all `clk_core` registers within 78.1 ps (478.2 to 556.3 ps at SS); `clk_reg` 1.5 ps | `make clock-report` in run U1 |
-| clock slew | 60 ps at TT | 35.8 ps worst | sign-off U1R |
-| static IR drop | 3% per rail | VDD 2.30% (16.1 mV), VSS 1.66% (11.6 mV) | sign-off U1R |
-| power | at the workload's activity | 73.5 mW at TT (73.8 mW closed), of it 53.9 mW in the macros; 71.0 mW at SS (`make power-ss`), standard-cell leakage at SS 1.27 mW (1.70 mW closed) | sign-off U1R, U1C; run U1 |
-| routing, DRC, LVS | clean | no violation, short or open; DRC and LVS pass | sign-off U1C, U1R |
-| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off U1C, U1R |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 and 19 of 20 caught | sign-off U1R |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | sign-off U1R |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written from the recovered database; `make views-check` passes | run U1 |
+| clock `clk_core`, setup | 1.125 GHz (888.9 ps) at SS, 0.63 V, 100 C | met: `func` SS +16.8 ps (TNS 0), TT +144.0 ps, FF +210.2 ps; `shift` SS +369.8 ps | sign-off V1R2 |
+| hold | met at FF with 8 ps uncertainty | met in both modes at every corner (SS +18.9 ps, TT +9.1 ps, FF +3.0 ps) | sign-off V1R2 |
+| clock `clk_reg` | 200 MHz | met in both modes at every corner | sign-off V1R2 |
+| leakage recovery | no timing given back | `func` setup +16.83 to +16.85 ps at SS, hold +3.0 ps at FF in both; 6,692 cells swapped, 0 moved, 0 nets rerouted; `shift` setup +503.2 to +369.8 ps (not judged by the recovery) | sign-off V1C against V1R2 |
+| Vt mix | at least 32% RVT, at most 28% SLVT | 64.0% RVT, 18.1% LVT, 17.9% SLVT by count (45.6%, 38.9%, 15.6% by area); closed database 54.3%, 21.6%, 24.0% | `make vt-mix` in run V1 |
+| pair tests per lane per cycle | at least 0.75 | 0.912 (5.47 tests a cycle, 6 lanes), at gate level on the recovered netlist and in the RTL bench | `make throughput` on sign-off V1R2 |
+| survivors of the coarse test | 25% to 26% | 25.51% | sign-off V1R2 |
+| cells | about 50,000 | 61,525 at synthesis; 69,176 standard cells in the final database | sign-off V1R2 |
+| outline | 5:1, fixed at RTL freeze | 338.85 x 67.77 um (22,963.9 um2, 5.00:1) | sign-off V1R2 |
+| utilization | 54% at the floorplan | 60.1% final | `make utilization` in run V1 |
+| scan | full scan, chains of at most about 600 | 24 chains, longest 385, all flush on the final netlist | `make scan-flush` in run V1 |
+| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | met: worst 27.4 ps at SS (sign-off), +26.1 ps by `make clock-report`; all `clk_core` registers within 76.6 ps (494.3 to 570.9 ps at SS); `clk_reg` 1.9 ps | sign-off V1R2, `make clock-report` in run V1 |
+| clock slew | 60 ps at TT | 40.2 ps worst | sign-off V1R2 |
+| static IR drop | 3% per rail | VDD 2.34% (16.4 mV), VSS 1.66% (11.6 mV) | sign-off V1R2 |
+| power | at the workload's activity | 73.74 mW at TT (73.90 mW closed), of it 53.9 mW in the macros; 71.33 mW at SS (`make power-ss`), standard-cell leakage at SS 1.39 mW (1.71 mW closed) | sign-off V1R2, V1C; run V1 |
+| routing, DRC, LVS | clean | no violation, short or open; DRC and LVS pass | sign-off V1C, V1R2 |
+| function of the final netlist | equal to the RTL | equivalence, RTL match, structure, crossings and gate-level simulation pass | sign-off V1C, V1R2 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 19 of 20 caught | sign-off V1R2 |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | sign-off V1R2 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written from the recovered database; `make views-check` passes | run V1 |
 
-Both configurations give SIGNOFF PASS with `--release`: sign-off U1C with
-29 checks passed and sign-off U1R with 30 (the frozen table included), with
-antenna, rebuilt, levels and faults not applicable; `signoff/pending` is
-empty. Every own check passes on the recovered database: `make xcheck`,
+Both configurations give SIGNOFF PASS: sign-off V1C with 29 checks passed
+and sign-off V1R2 with 30 (the frozen table included), with antenna,
+rebuilt, levels and faults not applicable; `signoff/pending` is empty.
+Every own check passes on the recovered database: `make xcheck`,
 `make scan-flush`, `make vt-mix`, `make clock-report`, `make utilization`,
 `make views-check`, `make throughput` and `make power-ss`.
 
 ## Release 1.0
 
-Release 1.0 is commit 06a18bb. Both sign-off configurations pass with
-`--release` on run U1's databases and nothing is pending. The flow at the
-head of `main` differs from it in scan stitching (no floating tie cells) and
-in the post-route stage (pin access, port budgets read again, slew aim,
-three rounds); run V1 is its rebuild.
+Release 1.0 is commit 06a18bb, signed off on run U1's databases
+(`runs/r13_recovery_and_rebuild.rst`). The flow at the head of `main`
+differs from it in scan stitching (no floating tie cells), in the post-route
+stage (port budgets read again, slew aim, three rounds) and in the leakage
+recovery (margin at the closed WNS, registers and port paths kept). Run V1 is
+its rebuild, and its databases replace run U1's as the databases of record.
 
 ## Hand-off views
 
@@ -121,29 +121,27 @@ the project's own checks), and the measurements `make xcheck`,
 
 ## Open items
 
-- Run V1 (`make signoff` from an empty work folder at the commits that hold
-  the post-route fixes, `runs/r14_rebuild_at_fixes.rst`) needed a third
-  post-route round (round 2 ended at -4.95 ps on one endpoint, round 3 at
-  +16.83 ps). Its closed database gives SIGNOFF PASS (sign-off V1C: setup
-  +16.8 ps, hold +3.0 ps, 29 passed, `runs/r14_signoff.txt`), and
-  `runs/signoff.csv` holds sign-off V1C's figures. The table above stays run
-  U1's until the recovered database of run V1 is signed off.
-- The post-route rounds start far below the estimate before them, because
-  four clock nets and the port registers' clock are much worse once routed
-  (run U1: 80.5 ps from the mean against 24.8 ps on the tree's estimate).
-  The global routes show the same faults, and a trial that repaired the
-  clock on a first global route (trial V2) took hold at global route from
-  -4.1 to +10.0 ps; it is not in the flow.
+- Run V1 needed three post-route rounds (round 2 ended at -4.95 ps on one
+  endpoint, round 3 at +16.83 ps). Repairing the clock on a first global
+  route (trial V2) cured hold before the rounds and halved the routed TNS,
+  but two rounds still ended at -13.73 ps, because the data wires lose about
+  18 ps from global to detailed routing. The hook is not in the flow
+  (`runs/r14_rebuild_at_fixes.rst`).
 - The tap rebalance made one delay cell smaller in rounds 2 and 3 of run V1,
   and a round that changes the clock is accepted without the setup check.
 - Pins over the 256 ps slew aim remain where the driver is already the
-  largest of its function (41 before round 3 of run V1), mostly the
-  compactor's OA21x2 home-record drivers and register outputs.
-- The recovery judges timing through the functional mode. Shift mode's worst
-  path, the register port's command crossing bounded at 888.9 ps in both
-  modes, went from +504.7 to +310.6 ps in run U1.
-- The force tables' SRAM clock pins arrive late against the register mean,
-  and the macros' timing views are typical only, so paths through them are
-  estimates.
+  largest of its function (41 before round 3 of run V1). The worst data slew
+  is 316.9 ps at SS against the 320 ps limit (sign-off V1C).
+- The recovery judges timing through the functional mode only. Shift mode's
+  worst path, the register port's command crossing bounded at 888.9 ps in
+  both modes, went from +503.2 to +369.8 ps in run V1.
+- Registers and the cells on port paths keep their flavour in the recovery,
+  since a register swap moves the mean clock arrival from which the port
+  budgets count. The recovery therefore saves 0.25 mW of leakage at SS
+  where run V1's first recovery, with registers swapped, saved 0.43 mW and
+  failed its sign-off.
+- The force tables' SRAM clock pins arrive late against the register mean
+  (81.1 and 55.9 ps at SS, run V1), and the macros' timing views are typical
+  only, so paths through them are estimates.
 - No top level has been timed with the views, and their SDC copies need the
   sign-off command's SDC library (`at_mean_arrival`).
