@@ -289,6 +289,9 @@ trial E2).
 with slack to spare to a slower flavour on a copy of it
 (``flow/vt_recover.tcl``, in ``build/recovered``), and the final report
 writes the recovered database's netlist, parasitics, IR report and GDS.
+Registers, the clock network and the cells on port paths keep their
+flavour, so the clock arrivals and the port budgets that count from them
+stay as closed (run record r14, section Leakage recovery on run V1).
 Setup and hold may end no worse than the closed database's worst figures,
 each batch of swaps is judged on a full timing search, and slew and
 capacitance may end no worse than they started. The flavours' LEF views

@@ -7,9 +7,10 @@ with eight SRAM macros, timed at 1.125 GHz. The chip places 64 copies, one per
 interaction tile, each between the particle cache to the north and the
 integration unit to the south.
 
-The database of record is the leakage-recovered database of run U1, signed
-off as sign-off U1R (Oxalis-PCU run record r13). ``make signoff`` writes the
-views from it into ``build/recovered/results/asap7/pcu/base/views``, and
+The database of record is the leakage-recovered database of run V1, signed
+off as sign-off V1R2 (Oxalis-PCU run record r14, the post-route causes fixed
+at their source, and a clean rebuild). ``make signoff`` writes the views from
+it into ``build/recovered/results/asap7/pcu/base/views``, and
 ``make views-check`` reads every one of them back (Oxalis-PCU measurements,
 section Hand-off views). The views of runs T1 and T2 must not be used: their
 timing models took the port budgets from the wrong reference register.
@@ -71,7 +72,7 @@ the LEF of the database of record. The table below is made from that LEF:
 .. code-block:: sh
 
    make views FLOW_WORK=$PWD/build/recovered
-   python3 doc/pin_table.py --run U1 build/recovered/results/asap7/pcu/base/views/pcu.lef > doc/pins.rst
+   python3 doc/pin_table.py --run V1 build/recovered/results/asap7/pcu/base/views/pcu.lef > doc/pins.rst
 
 .. include:: pins.rst
 
@@ -107,20 +108,20 @@ The drop figures hold for this alignment only. Unless the tile pitch is a
 multiple of 80 um, the copies see the array at different offsets, and we have
 not analyzed any other offset.
 
-=============================  =========================================  ===========
+=============================  =========================================  =============
 figure                         value                                      run
-=============================  =========================================  ===========
-static IR drop, VDD            2.30% (16.1 mV of 0.70 V), at a bank       sign-off U1R
-static IR drop, VSS            1.66% (11.6 mV), at a bank                 sign-off U1R
-power at the workload, TT      73.52 mW, of it 53.9 mW in the macros      sign-off U1R
-64 copies at the workload      4.71 W (64 x 73.52 mW)                     sign-off U1R
-leakage at SS, workload        1.27 mW in the standard cells              run U1
-=============================  =========================================  ===========
+=============================  =========================================  =============
+static IR drop, VDD            2.34% (16.4 mV of 0.70 V), beside a bank   sign-off V1R2
+static IR drop, VSS            1.66% (11.6 mV), at a bank                 sign-off V1R2
+power at the workload, TT      73.74 mW, of it 53.9 mW in the macros      sign-off V1R2
+64 copies at the workload      4.72 W (64 x 73.74 mW)                     sign-off V1R2
+leakage at SS, workload        1.39 mW in the standard cells              run V1
+=============================  =========================================  =============
 
 The limit of 3% per rail is the block's own, and the drops of the chip's grid
-and the block's grid add. The block needs 77% of a 3% VDD budget and 55% of a
+and the block's grid add. The block needs 78% of a 3% VDD budget and 55% of a
 3% VSS budget. If the chip holds the whole path from its supply to the cells
-to 3% per rail, everything above the bumps may drop 0.70% (4.9 mV) on VDD and
+to 3% per rail, everything above the bumps may drop 0.66% (4.6 mV) on VDD and
 1.34% (9.4 mV) on VSS.
 
 The drop and power figures are estimates. The macros draw only what their Liberty views and
@@ -150,7 +151,7 @@ Insertion delays are register clock arrivals after the pin, midway between
 early and late. The sign-off and clock-report figures include the delay of
 the BUFx2 that the constraints drive each input from (27.6 ps at SS and
 11.0 ps at FF, run T2). The models' arcs do not. The FF spreads come from
-``make clock-report CLOCK_CORNER=fast`` on run U1's recovered database.
+``make clock-report CLOCK_CORNER=fast`` on run V1's recovered database.
 
 .. list-table::
    :header-rows: 1
@@ -164,40 +165,40 @@ the BUFx2 that the constraints drive each input from (27.6 ps at SS and
      - model clock-tree arcs, rise, min to max
    * - ``clk_core``
      - SS
-     - 512.9 ps, sign-off U1R
-     - 478.2 to 556.3 ps (78.1), run U1
-     - 22.2 ps, sign-off U1R
-     - 440.0 to 569.2 ps, run U1
+     - 521.7 ps, sign-off V1R2
+     - 494.3 to 570.9 ps (76.6), run V1
+     - 26.1 ps, sign-off V1R2
+     - 455.2 to 586.2 ps, run V1
    * - ``clk_core``
      - TT
-     - 392.4 ps, sign-off U1R
+     - 400.0 ps, sign-off V1R2
      - not measured
-     - 18.4 ps, sign-off U1R
+     - 22.2 ps, sign-off V1R2
      - no TT model
    * - ``clk_core``
      - FF
-     - 324.6 ps, sign-off U1R
-     - 298.5 to 359.2 ps (60.7), run U1
-     - 18.7 ps, run U1
-     - 281.4 to 367.1 ps, run U1
+     - 331.4 ps, sign-off V1R2
+     - 310.5 to 366.9 ps (56.5), run V1
+     - 19.6 ps, sign-off V1R2
+     - 292.7 to 373.8 ps, run V1
    * - ``clk_reg``
      - SS
-     - 108.4 ps, sign-off U1R
-     - 107.6 to 109.1 ps (1.5), run U1
-     - 0.8 ps, run U1
-     - 79.9 to 85.0 ps, run U1
+     - 108.7 ps, sign-off V1R2
+     - 107.8 to 109.7 ps (1.9), run V1
+     - 1.0 ps, sign-off V1R2
+     - 80.3 to 85.6 ps, run V1
    * - ``clk_reg``
      - TT
-     - 80.2 ps, sign-off U1R
+     - 80.5 ps, sign-off V1R2
      - not measured
-     - 0.9 ps, sign-off U1R
+     - 1.0 ps, sign-off V1R2
      - no TT model
    * - ``clk_reg``
      - FF
-     - 64.8 ps, sign-off U1R
-     - 63.9 to 65.8 ps (1.9), run U1
-     - 1.0 ps, run U1
-     - 52.1 to 56.5 ps, run U1
+     - 65.0 ps, sign-off V1R2
+     - 64.0 to 66.1 ps (2.1), run V1
+     - 1.1 ps, sign-off V1R2
+     - 52.4 to 56.8 ps, run V1
 
 The timing models carry these arcs:
 
@@ -304,20 +305,20 @@ so that a tester controls the resets. Both are 0 in functional mode. The
 chain inputs and outputs are buffered beside their west edge pins.
 
 Chain 0 holds the ``clk_reg`` registers, and chains 1 to 23 the ``clk_core``
-registers. All 8,667 flops are in chains (run U1, ``make scan-flush``):
+registers. All 8,667 flops are in chains (run V1, ``make scan-flush``):
 
 =====  =====  =====  =====  =====  =====  =====  =====
 chain  flops  chain  flops  chain  flops  chain  flops
 =====  =====  =====  =====  =====  =====  =====  =====
-0      87     6      372    12     372    18     366
-1      373    7      369    13     376    19     376
-2      368    8      369    14     371    20     365
-3      383    9      369    15     371    21     379
-4      379    10     378    16     369    22     374
-5      367    11     377    17     387    23     370
+0      87     6      370    12     373    18     365
+1      373    7      371    13     373    19     375
+2      370    8      379    14     379    20     364
+3      381    9      363    15     373    21     380
+4      364    10     385    16     367    22     373
+5      376    11     371    17     385    23     370
 =====  =====  =====  =====  =====  =====  =====  =====
 
-The longest chain holds 387 flops. ``scan_out`` repeats ``scan_in`` after as
+The longest chains hold 385 flops. ``scan_out`` repeats ``scan_in`` after as
 many shift cycles as the chain has flops, inverted when that count is odd,
 since the scan flop has only an inverted output and the chains hold no
 inverters.
@@ -391,18 +392,17 @@ and ``set_drive 0`` does not remove it (run record r12, hand-off timing
 models without the driving cell). At the top, the chip's own drivers and
 wires replace both assumptions.
 
-=========================================  ===========================================  ===========
+=========================================  ===========================================  =============
 figure                                     value                                        run
-=========================================  ===========================================  ===========
-func setup at SS, worst                    +10.4 ps                                     sign-off U1R
-func hold at SS / TT / FF                  +21.4 / +8.5 / +2.8 ps                       sign-off U1R
-shift setup at SS, hold at FF              +310.6 ps, +2.8 ps                           sign-off U1R
-latest clock-to-output at 5 fF, SS / FF    991.5 ps (``scan_out[20]``) /                run U1
-                                           634.0 ps (``force_valid``)
-earliest clock-to-output at 5 fF, SS / FF  279.2 / 147.5 ps (``scan_out[0]``)           run U1
-``force_valid`` at 1.44 fF, SS / FF        957.4 / 608.7 ps                             run U1
-``pos_ready`` at 1.44 fF, SS / FF          906.5 / 528.4 ps                             run U1
-=========================================  ===========================================  ===========
+=========================================  ===========================================  =============
+func setup at SS, worst                    +16.9 ps                                     sign-off V1R2
+func hold at SS / TT / FF                  +18.9 / +9.1 / +3.0 ps                       sign-off V1R2
+shift setup at SS, hold at FF              +369.8 ps, +3.0 ps                           sign-off V1R2
+latest clock-to-output at 5 fF, SS / FF    973.2 / 610.8 ps (``force_valid``)           run V1
+earliest clock-to-output at 5 fF, SS / FF  252.5 / 141.5 ps (``scan_out[0]``)           run V1
+``force_valid`` at 1.44 fF, SS / FF        956.6 / 590.1 ps                             run V1
+``pos_ready`` at 1.44 fF, SS / FF          859.5 / 504.1 ps                             run V1
+=========================================  ===========================================  =============
 
 The macros have typical timing views only, so every path into or out of a
 macro is an estimate, derated by 10% either way at SS and FF. Among them are
@@ -425,12 +425,9 @@ Open items and limits
   the particle cache or the integration unit.
 - The drop figures hold for one alignment of the bump array, and the array
   has not been checked against the chip's bump map.
-- The force tables' SRAM clock pins arrive 72.7 and 55.5 ps after the mean
-  of all registers at SS, and 47.0 and 19.6 ps at FF (run U1).
-- 24 tie cells in the final netlist drive nothing. The scan stitching
-  leaves them behind when it deletes the synthesis buffers of the scan
-  outputs' tie-off, and they are still in the database of record.
+- The force tables' SRAM clock pins arrive 81.1 and 55.9 ps after the mean
+  of all registers at SS, and 46.8 and 21.2 ps at FF (run V1).
 - The kit has no antenna rules, and the abstract carries no antenna data.
   DRC ran on 48 of the die's 238 windows, and LVS took the macros as black
-  boxes by their LEF pins (sign-off U1R). No DRC has been run across an
+  boxes by their LEF pins (sign-off V1R2). No DRC has been run across an
   abutted edge.

@@ -164,6 +164,13 @@ the recipe ran by hand from round 3 on: round 3, ``make final``, the closed
 sign-off beside ``make recover`` and ``make views``, the recovered sign-off
 and the own checks.
 
+Between f6e20a1 and commit 32caceb, from which the recovery and its sign-off
+ran, only ``flow/eco.tcl`` (first read by round 1, at 3d4b710), the
+``Makefile``'s round count, ``flow/vt_recover.tcl`` (read only by ``make
+recover``; the final stage leaves it out) and the recovered configuration's
+goals changed. Every stage of run V1 therefore read the files that commit
+32caceb holds, although the recipe did not run in one piece.
+
 No round stopped on a pin without an access point, and no net had a wire cut
 at a worker edge on one of its own pins.
 
@@ -309,8 +316,8 @@ recovered database: ``make xcheck``, ``make scan-flush`` (24 chains, longest
 385), ``make vt-mix``, ``make clock-report``, ``make utilization``, ``make
 views-check`` and ``make throughput``.
 
-The port registers' spread (27.4 ps) and the clock slew (40.2 ps) are the
-same in both sign-offs to the last digit, since no cell of the clock
+The port registers' worst offset from the mean (26.1 ps at SS) and the
+clock slew (40.2 ps) are the same in both sign-offs to the last digit, since no cell of the clock
 network changed.
 
 =====================================  =============  =============  =============

@@ -45,7 +45,7 @@ recovered database is the database of record.
 | outline | 5:1, fixed at RTL freeze | 338.85 x 67.77 um (22,963.9 um2, 5.00:1) | sign-off V1R2 |
 | utilization | 54% at the floorplan | 60.1% final | `make utilization` in run V1 |
 | scan | full scan, chains of at most about 600 | 24 chains, longest 385, all flush on the final netlist | `make scan-flush` in run V1 |
-| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | met: worst 27.4 ps at SS (sign-off), +26.1 ps by `make clock-report`; all `clk_core` registers within 76.6 ps (494.3 to 570.9 ps at SS); `clk_reg` 1.9 ps | sign-off V1R2, `make clock-report` in run V1 |
+| clock skew at port registers | within 5% of the period (44.4 ps) of the mean | met: worst +26.1 ps at SS, +19.6 ps at FF; all `clk_core` registers within 76.6 ps (494.3 to 570.9 ps at SS); `clk_reg` 1.9 ps | sign-off V1R2, `make clock-report` in run V1 |
 | clock slew | 60 ps at TT | 40.2 ps worst | sign-off V1R2 |
 | static IR drop | 3% per rail | VDD 2.34% (16.4 mV), VSS 1.66% (11.6 mV) | sign-off V1R2 |
 | power | at the workload's activity | 73.74 mW at TT (73.90 mW closed), of it 53.9 mW in the macros; 71.33 mW at SS (`make power-ss`), standard-cell leakage at SS 1.39 mW (1.71 mW closed) | sign-off V1R2, V1C; run V1 |
