@@ -21,17 +21,17 @@ pcu_recovered,bench_cycles,23946
 pcu_recovered,bench_lanes,6
 pcu_recovered,bench_pair_tests_per_cycle,5.47
 pcu_recovered,bench_survivor_pct,25.51
-pcu_recovered,cell_area_um2,9949.14
+pcu_recovered,cell_area_um2,9952.5
 pcu_recovered,core_area_um2,22086.7
 pcu_recovered,die_area_um2,22963.9
 pcu_recovered,excepted_endpoints,1699
 pcu_recovered,exceptions,25
-pcu_recovered,hold_slack_ns,0.002782
+pcu_recovered,hold_slack_ns,0.003013
 pcu_recovered,max_delays_ns,0.8889
 pcu_recovered,pair_tests_per_lane,0.911667
 pcu_recovered,period_ns,0.8889
-pcu_recovered,power_mw,73.5156
-pcu_recovered,setup_slack_ns,0.010356
+pcu_recovered,power_mw,73.7395
+pcu_recovered,setup_slack_ns,0.01685
 pcu_recovered,synth_cells,61525
 pcu_recovered,timed_endpoints,36200
-pcu_recovered,wire_length_um,585964
+pcu_recovered,wire_length_um,583576
