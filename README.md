@@ -107,8 +107,8 @@ generator writes, runs the four-state reset check, runs
 runs the flow through global placement, holds the placed design to the
 floorplan and scan targets (`make floorplan-check`), and runs
 `signoff run signoff/pcu.toml --early` on the placed database. `.ci/run`
-calls it. It passed on a clean clone of commit de4d41f with an empty
-HOME in 35 minutes.
+calls it. It passed on a clean clone of commit 32caceb with an empty
+HOME in 26 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (post-route repair, three rounds), `make final` (the
