@@ -19,6 +19,7 @@ foreach name {RCX_RULES DONT_USE_CELLS FILL_CELLS HOLD_SLACK_MARGIN} {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 define_process_corner -ext_model_index 0 X
+source $::env(PCU_FLOW_DIR)/slew_fix.tcl
 
 proc eco_read_spef {spef} {
   if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
@@ -57,7 +58,7 @@ proc eco_timing {} {
     hold_wns [sta::worst_slack -min] \
     hold_tns [sta::total_negative_slack -min] \
     slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]
+    capacitance [pcu_capacitance_count]
 }
 
 proc eco_format {timing} {
@@ -123,6 +124,9 @@ set_max_transition $slew_aim [current_design]
 set over_aim [sta::max_slew_violation_count]
 set_max_transition 100000 [current_design]
 puts "ECO: $over_aim pins over the slew aim of $slew_aim ps"
+# Capacitance gets the same kind of aim, a margin below each driver's Liberty limit.
+set capacitance_over_aim [llength [pcu_capacitance_violators $::env(CAP_MARGIN)]]
+puts "ECO: $capacitance_over_aim drivers within $::env(CAP_MARGIN)% of their capacitance limit"
 
 set signatures [eco_signatures $block]
 remove_fillers
@@ -176,7 +180,7 @@ proc eco_standing {timing} {
   }
 }
 
-if {$clock_changes == 0 && [eco_closed $before] && $over_aim == 0} {
+if {$clock_changes == 0 && [eco_closed $before] && $over_aim == 0 && $capacitance_over_aim == 0} {
   eco_standing $before
   puts "ECO: nothing to repair, 5_route.odb stands"
   exit
@@ -188,19 +192,23 @@ if {$clock_changes == 0 && [eco_closed $before] && $over_aim == 0} {
 # lane-select nets, the rerouted wires behind them came out slower than their estimates, and
 # one path went from -54.6 to -203.2 ps. What sizing cannot mend gets a buffer halfway along
 # the net, and setup is repaired by sizing, flavour and pin swaps alone.
-source $::env(PCU_FLOW_DIR)/slew_fix.tcl
 set_max_transition $slew_aim [current_design]
 pcu_size_for_slew 3
 set_max_transition 100000 [current_design]
+set capacitance_nets [pcu_size_for_capacitance $::env(CAP_MARGIN) 3]
 # The flow holds test_mode at 0, so repair leaves its net alone: sign-off Q3HV found 495 ps
 # of slew at the center's reset multiplexer, 166 um from the pin.
 unset_case_analysis [get_ports test_mode]
 pcu_split_long_nets BUFx6f_ASAP7_75t_L
+if {$capacitance_nets ne {}} {
+  pcu_split_long_nets BUFx6f_ASAP7_75t_L $capacitance_nets
+}
 pcu_port_net_names
 set_case_analysis 0 [get_ports test_mode]
 set_max_transition $slew_aim [current_design]
 pcu_size_for_slew 2
 set_max_transition 100000 [current_design]
+pcu_size_for_capacitance $::env(CAP_MARGIN) 2
 # The nets that the sizing and the buffers changed are estimated again; the extracted
 # parasitics are read once more for the rest. A split net keeps its old wire in the file, so
 # its first half is timed with the whole wire, which errs on the slow side.

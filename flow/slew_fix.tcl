@@ -78,15 +78,15 @@ proc pcu_size_for_slew {rounds} {
 # A net still over the limit at the largest size of its driver (the scatter's AO222x2 sums and
 # the compactor's OA21x2 home records, 100 to 160 um long, and the test_mode pin's net) gets a
 # buffer halfway between its driver and the middle of its loads. The loads move to the
-# buffer's output.
-proc pcu_split_long_nets {master_name} {
+# buffer's output. Without a list of nets, the nets over the slew limit are taken.
+proc pcu_split_long_nets {master_name {nets {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 949 "Slew repair: no master $master_name" }
   set split 0
   set index 0
-  set nets {}
-  foreach name [pcu_slew_violators] {
+  set violators [expr {$nets eq {} ? [pcu_slew_violators] : {}}]
+  foreach name $violators {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       # a port's net bears the port's name
@@ -183,4 +183,90 @@ proc pcu_port_net_names {} {
   }
   puts "Slew repair: $renamed port nets named after their ports again"
   return $renamed
+}
+
+# CAPACITANCE
+# The resizer's count of capacitance misses compares within an absolute tolerance of about a
+# femtofarad, so it passed run X1's closed database, where sign-off found u_drain/_1947_/Y at
+# 23.13 fF against its Liberty limit of 23.04 fF. The limits are therefore read from the
+# Liberty files, and each load is compared with its own driver's limit.
+proc pcu_capacitance_limits {} {
+  if {[info exists ::pcu_capacitance_limit]} { return $::pcu_capacitance_limit }
+  set files {}
+  foreach name {SLOW_LIB_FILES FAST_LIB_FILES LIB_FILES} {
+    if {[info exists ::env($name)]} { lappend files {*}$::env($name) }
+  }
+  set limits [dict create]
+  foreach file [lsort -unique $files] {
+    set text [exec zcat -f $file | grep -E {^\s*(cell|pin) ?\(|^\s*max_capacitance\s*:}]
+    set cell ""
+    set pin ""
+    foreach line [split $text \n] {
+      if {[regexp {^\s*cell ?\(\s*"?([^")[:space:]]+)} $line -> cell]} {
+        set pin ""
+      } elseif {[regexp {^\s*pin ?\(\s*"?([^")[:space:]]+)} $line -> pin]} {
+      } elseif {[regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && $cell ne "" && $pin ne ""} {
+        if {![dict exists $limits $cell/$pin] || $value < [dict get $limits $cell/$pin]} {
+          dict set limits $cell/$pin $value
+        }
+      }
+    }
+  }
+  if {[dict size $limits] == 0} { utl::error FLW 952 "Capacitance: no max_capacitance in the Liberty files" }
+  set ::pcu_capacitance_limit $limits
+  return $limits
+}
+
+# Driver pins whose load is above the given share of their Liberty limit. A design limit well
+# below every aim makes the timer list every candidate with a clear miss.
+proc pcu_capacitance_violators {margin} {
+  set limits [pcu_capacitance_limits]
+  set smallest [tcl::mathfunc::min {*}[dict values $limits]]
+  set_max_capacitance [expr {$smallest * (100 - $margin) / 100 * 0.95}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set_max_capacitance 100000 [current_design]
+  set pins {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name load]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set key [get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]
+    if {![dict exists $limits $key]} continue
+    if {$load > [dict get $limits $key] * (100 - $margin) / 100} { lappend pins $name }
+  }
+  return [lsort -unique $pins]
+}
+
+proc pcu_capacitance_count {} {
+  llength [pcu_capacitance_violators 0]
+}
+
+# Each driver over the aim is sized up, and one already at its largest size is returned for a
+# buffer on its net.
+proc pcu_size_for_capacitance {margin rounds} {
+  set block [ord::get_db_block]
+  set largest {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [pcu_capacitance_violators $margin]
+    set resized 0
+    set largest {}
+    foreach name $pins {
+      set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $cell]] }
+      if {$inst eq "NULL"} continue
+      set next [pcu_next_size [[$inst getMaster] getName]]
+      if {$next eq ""} {
+        lappend largest [get_full_name [get_nets -of_objects [get_pins $name]]]
+        continue
+      }
+      replace_cell [get_cells $cell] [lindex [get_lib_cells */$next] 0]
+      incr resized
+    }
+    puts "Capacitance sizing: round $round, [llength $pins] drivers over $margin% below their limit, $resized resized"
+    if {$resized == 0} break
+  }
+  return [lsort -unique $largest]
 }

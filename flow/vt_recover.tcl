@@ -13,6 +13,8 @@ proc vt_mix {block} {
   return $counts
 }
 
+source $::env(PCU_FLOW_DIR)/slew_fix.tcl
+
 proc vt_timing {} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
@@ -22,7 +24,7 @@ proc vt_timing {} {
     hold_wns [sta::worst_slack -min -scene $fast] \
     hold_tns [sta::total_negative_slack -min -scene $fast] \
     slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]
+    capacitance [pcu_capacitance_count]
 }
 
 proc vt_format {timing} {
