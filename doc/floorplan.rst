@@ -100,12 +100,19 @@ We chose the spans from the data flow:
   stretch for 60 of the 64 bits, out of order (117.8 to 140.8 um in run V1).
 - The drain reads all four banks, whose pins face the 40.5 um channel
   between banks 1 and 2 (150.8 to 191.3 um), so the force bus is centered
-  on that channel. The drain is not held there, though. In run X1 its 73
-  output registers settled east of bank 3 (x from 173.9 to 253.1 um, median
-  234.8 um), up to 70 um from their pins, where the position port's 64
-  input registers stand within 10 um of theirs. Either the drain's output
-  register gets a region at the channel or the force bus moves east beside
-  bank 3; run X1 does not decide which.
+  on that channel. The drain itself settles east of bank 3 (median
+  x = 238 um in run X1), where the south band still has room once the banks'
+  logic and the scatter fill the channel. Its 73 output registers spread
+  from 173.9 to 253.1 um, up to 70 um from their pins.
+
+  We keep the force bus on the channel. ``force_valid`` is gated by the
+  core's synchronized reset, whose register stands at the center of the
+  core, and in sign-off X1C that path has the least output slack of the
+  block, +15.0 ps at SS. The farthest data bit keeps +75.4 ps
+  (``force_data[32]``), so the spread registers cost the data no budget.
+  Moving the bus 60 um east would take the reset path further from its
+  source for no gain on the data. The drain's long nets to its output
+  registers are held below the capacitance limit by the post-route stage.
 - ``clk_core`` enters at the height of the trunk, the middle of the core
   (y = 33.9 um), so the feed runs straight east. In run V1 the pin placer
   put it at y = 66.3 um, above the trunk. The scan ports take the edge below
@@ -256,6 +263,14 @@ corners. Repairs keep the routed wires wherever they can:
   the test_mode pin's 166 um net, gets a buffer halfway along it, if its
   driver has 100 ps of setup slack, or 40 ps where the net has one or two
   loads. A round also runs when the only miss is a pin over the aim.
+- Capacitance is held 10% below each driver's Liberty limit in the same way,
+  by sizing, and by a buffer halfway along the net where the driver is at its
+  largest size. The limits are read from the Liberty files. The timer's own
+  count of capacitance misses compares within about a femtofarad, and it
+  passed run X1's ``u_drain/_1947_/Y`` (an AOI21x1 driving 66 um of wire to
+  ``force_data[28]``'s register) at 23.13 fF against 23.04 fF, which
+  sign-off X1C failed. The rounds and the recovery count misses against the
+  Liberty limits instead.
 - Setup is repaired by sizing, flavour and pin swaps alone. A register that
   keeps less than 20 ps, and whose own outputs have slack to spare, takes its
   clock through one or two buffers in front of its clock pin
