@@ -214,13 +214,21 @@ pcu_size_for_capacitance $::env(CAP_MARGIN) 2
 # its first half is timed with the whole wire, which errs on the slow side.
 estimate_parasitics -placement
 eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+# A clock gate's enable path starts at registers below another gate, so it starts late and
+# ends early. Such a gate takes its clock later before the sizing, on extracted wires: in a
+# trial on run X1's closed database the sizing swapped pins on the scatter's b13 enable path
+# instead, which the estimate then put above the 20 ps target and the reroute at -2.78 ps.
+source $::env(PCU_FLOW_DIR)/useful_skew.tcl
+if {[pcu_useful_skew BUFx2_ASAP7_75t_L 10 20 $port_registers gates]} {
+  estimate_parasitics -placement
+  eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+}
 repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 # Useful skew aims at 20 ps. At 30 ps, run S1 delayed 43 registers that were 2 to 3 ps short
 # of it, and each of their leaf clock nets lost its wire and was routed again whole. The
 # clock buffers' own nets are short and stay unestimated until the next round reads them
 # extracted.
-source $::env(PCU_FLOW_DIR)/useful_skew.tcl
-for {set round 0} {$round < 3 && [pcu_useful_skew BUFx2_ASAP7_75t_L 10 20 $port_registers]} {incr round} {}
+for {set round 0} {$round < 3 && [pcu_useful_skew BUFx2_ASAP7_75t_L 10 20 $port_registers registers]} {incr round} {}
 # Hold cells that now sit on failing setup paths come out first, and hold is repaired on pins
 # with setup slack to spare before the resizer's own hold repair runs. On the routed block
 # hold is repaired to 2 ps rather than the flow's 10: at 10 ps run R1's routed database

@@ -19,7 +19,30 @@ proc pcu_worst_launch_slack {inst_name} {
   return $worst
 }
 
-proc pcu_useful_skew {master_name margin target {excluded {}}} {
+# The registers below a clock gate, through the clock buffers of its tree.
+proc pcu_gated_registers {block gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  set registers {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+        }
+      } else {
+        lappend registers [$load getName]
+      }
+    }
+  }
+  return $registers
+}
+
+proc pcu_useful_skew {master_name margin target {excluded {}} {kinds {registers gates}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} { utl::error FLW 950 "Useful skew: no master $master_name" }
@@ -36,9 +59,25 @@ proc pcu_useful_skew {master_name margin target {excluded {}}} {
     set name [get_full_name $inst]
     if {[dict exists $excluded $name]} continue
     set clock_pin [get_pins -quiet $name/CLK]
-    if {$clock_pin eq "" || ![get_property $clock_pin is_register_clock]} continue
+    if {$clock_pin eq ""} continue
     set deficit [expr {$target - [get_property [get_pins $endpoint] slack_max]}]
-    set launch [pcu_worst_launch_slack $name]
+    if {[get_property $clock_pin is_register_clock]} {
+      if {"registers" ni $kinds} continue
+      set launch [pcu_worst_launch_slack $name]
+    } elseif {[string match ICG* [get_property $inst ref_name]] && "gates" in $kinds} {
+      # A clock gate's enable path is delayed with the gate's clock, which moves every register
+      # below it. In run X1 the worst setup path of the block ended on the enable of the
+      # scatter's b13 gate copy, whose two registers launched with 171 ps to spare.
+      set launch 1e9
+      foreach register [pcu_gated_registers $block [[sta::sta_to_db_pin $clock_pin] getInst]] {
+        # database names escape their brackets, timer names do not
+        set register [string map {\\ ""} $register]
+        if {[dict exists $excluded $register]} { set launch -1e9 }
+        set launch [expr {min($launch, [pcu_worst_launch_slack $register])}]
+      }
+    } else {
+      continue
+    }
     if {$launch < $deficit + 2 * $margin} {
       puts [format "Useful skew: %s is %.1f ps short of the target, its outputs have only %.1f ps" $name $deficit $launch]
       continue
