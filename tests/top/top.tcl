@@ -85,7 +85,10 @@ puts $file "\n[join $nets \n]"
 close $file
 read_spef $wires
 if {$view eq "netlist"} {
-  read_spef -path u_pcu $views/pcu.spef
+  # The coupling capacitors are kept. Read under -path without them, a port net loses each
+  # coupling capacitor that the SPEF lists from the other net's node (3.2 of the 5.6 fF on
+  # reg_rdata[14] in run X1), while the block's own sessions count it to ground.
+  read_spef -path u_pcu -keep_capacitive_coupling $views/pcu.spef
 }
 sta::redirect_string_begin
 report_parasitic_annotation
