@@ -21,8 +21,10 @@ view                file                          content
 ==================  ============================  ==========================================
 layout              ``pcu.gds``                   one top cell ``pcu``
 abstract            ``pcu.lef``                   CLASS BLOCK, pins, obstructions
-timing models       ``pcu_slow.lib``,             functional mode at SS and FF, without the
-                    ``pcu_fast.lib``              driving cell
+timing models       ``pcu_slow.lib``,             functional mode at SS and FF, late
+                    ``pcu_fast.lib``              clock-to-output, without the driving cell
+early models        ``pcu_slow_early.lib``,       the same with the early clock-to-output,
+                    ``pcu_fast_early.lib``        read with ``read_liberty -min``
 netlist             ``pcu.v``                     final netlist with scan chains
 parasitics          ``pcu.spef``                  extracted final database
 constraints         ``pcu_func_slow.sdc``, and    plain SDC of each mode and corner
@@ -491,89 +493,126 @@ boundary (``make top-check VIEWS_DIR=...``, ``tests/top``).
 - Each corner is timed twice, in a session of its own each time: with
   ``pcu_slow.lib`` or ``pcu_fast.lib``, and with ``pcu.v``, the corner's cell
   libraries of all three flavours, the macros' typical views and ``pcu.spef``
-  read with ``read_spef -path u_pcu``.
+  read with ``read_spef -path u_pcu -keep_capacitive_coupling``. The model
+  session reads ``pcu_<corner>_early.lib`` with ``read_liberty -min`` where
+  the views hold one.
 
 The check fails when a boundary path misses, when the model and the netlist
 differ by more than 5 ps on a boundary, or when a stand-in takes more than
 its share of the budget (360 ps on the position and force ports, 2.25 ns on
 the register port). Both views meet the same top, so any difference is the
-model's error. 5 ps is about a third of the block's setup margin at sign-off,
-and the interpolation in the model's load tables stays below 1 ps.
+model's error. The 5 ps tolerance is about a third of the block's setup
+margin at sign-off V1C, and the interpolation in the model's tables stays
+below 1 ps.
+
+Timing models
+~~~~~~~~~~~~~
+
+``write_timing_model`` writes a first model, and ``flow/views.tcl`` then
+times every arc again on the block in the same session and writes the
+models from those figures:
+
+- Each setup and hold arc of a data input is timed with the constraints'
+  derates, since the top cannot derate the paths inside the block. It is a
+  table over the clock pin's and the data pin's transition (5, 20, 40, 80 and
+  160 ps).
+- Each clock-to-output arc is a table over the clock pin's transition and
+  the load. It stays underated, because the top derates it as a cell delay.
+  The late value goes into ``pcu_<corner>.lib`` and the early value into
+  ``pcu_<corner>_early.lib``, which must be read with
+  ``read_liberty -min``. A tool that reads the late model alone times hold
+  at the neighbors with the late clock-to-output.
+- Each output's transition is the port's own at the block's load, not the
+  driver's.
+- Under the first model's own conditions (no derate, ideal transitions) the
+  session must give back every arc of the first model within 0.05 ps, or
+  ``make views`` stops. On run X1's closed database that held for 452 check
+  arcs and 262 clock-to-output arcs.
+
+The clock-to-output arcs therefore assume that the chip derates cell delays
+by 5%, as the block's constraints do. The clock-tree arcs stay as the first
+model writes them (scalar, underated, at ideal transitions). OpenSTA does
+not use them in path timing. The reset inputs keep the first model's arcs,
+now derated, which do not express the 888.9 ps budget to the first
+synchronizer stage, so the top leaves the resets untimed.
 
 Boundary slacks
 ~~~~~~~~~~~~~~~
 
-The table is made by ``make top-check`` on the views of run X1's closed
-database (Oxalis-PCU run record r15). Slack is in ps, and the difference is
-the model's slack less the netlist's. Every boundary is met in both views.
-The stand-ins used at most 145.4 ps of a 360 ps budget and 152.2 ps of the
-2.25 ns budget at SS.
+The table is made by ``make top-check`` on views that ``make views`` wrote
+at commit 52368c4 from run X1's closed database. Slack is in ps, and the
+difference is the model's slack less the netlist's. Every boundary is met in
+both views and every difference is within 3.4 ps, so the check passes. The
+first models, which ``write_timing_model`` wrote alone, differed by up to
+48.3 ps (Oxalis-PCU run record r15).
 
-==============  =====  ======  ======  ========  ==========
-boundary        check  corner  model   netlist   difference
-==============  =====  ======  ======  ========  ==========
-position in     setup  SS       367.5     331.1       +36.4
-position in     hold   SS       256.2     219.2       +37.0
-pos ready       setup  SS       363.9     346.0       +17.9
-pos ready       hold   SS       314.2     265.9       +48.3
-force out       setup  SS       272.3     253.2       +19.1
-force out       hold   SS       121.4     112.7        +8.7
-force ready     setup  SS       286.7     258.0       +28.7
-force ready     hold   SS       241.8     204.3       +37.5
-register in     setup  SS      4505.9    4485.6       +20.3
-register in     hold   SS       178.8     163.9       +14.9
-register out    setup  SS      4484.8    4487.0        -2.2
-register out    hold   SS       152.8     156.8        -4.0
-position in     setup  FF       624.8     602.4       +22.4
-position in     hold   FF       116.4      93.3       +23.1
-pos ready       setup  FF       595.9     588.4        +7.5
-pos ready       hold   FF       152.2     132.2       +20.0
-force out       setup  FF       524.7     515.7        +9.0
-force out       hold   FF        49.3      45.9        +3.4
-force ready     setup  FF       562.5     541.0       +21.5
-force ready     hold   FF       121.3      97.7       +23.6
-register in     setup  FF      4678.0    4668.4        +9.6
-register in     hold   FF        77.8      72.4        +5.4
-register out    setup  FF      4676.2    4669.2        +7.0
-register out    hold   FF        73.7      73.6        +0.1
-==============  =====  ======  ======  ========  ==========
+==============  =====  ======  ======  ========  ==========  ===============
+boundary        check  corner  model   netlist   difference  first models
+==============  =====  ======  ======  ========  ==========  ===============
+position in     setup  SS       333.7     331.1        +2.6            +36.4
+position in     hold   SS       220.9     219.2        +1.7            +37.0
+pos ready       setup  SS       347.5     345.9        +1.6            +17.9
+pos ready       hold   SS       267.4     265.9        +1.5            +48.3
+force out       setup  SS       255.8     253.2        +2.6            +19.1
+force out       hold   SS       112.1     112.8        -0.7             +8.7
+force ready     setup  SS       260.7     258.0        +2.7            +28.7
+force ready     hold   SS       205.1     204.3        +0.8            +37.5
+register in     setup  SS      4487.7    4485.6        +2.1            +20.3
+register in     hold   SS       164.8     163.9        +0.9            +14.9
+register out    setup  SS      4466.1    4464.6        +1.5             -2.2
+register out    hold   SS       159.3     156.8        +2.5             -4.0
+position in     setup  FF       603.6     602.4        +1.2            +22.4
+position in     hold   FF        93.9      93.3        +0.6            +23.1
+pos ready       setup  FF       589.6     588.4        +1.2             +7.5
+pos ready       hold   FF       132.3     132.2        +0.1            +20.0
+force out       setup  FF       518.2     515.7        +2.5             +9.0
+force out       hold   FF        42.6      46.0        -3.4             +3.4
+force ready     setup  FF       542.0     541.0        +1.0            +21.5
+force ready     hold   FF        98.0      97.7        +0.3            +23.6
+register in     setup  FF      4669.1    4668.4        +0.7             +9.6
+register in     hold   FF        72.8      72.4        +0.4             +5.4
+register out    setup  FF      4669.2    4667.7        +1.5             +7.0
+register out    hold   FF        74.7      73.6        +1.1             +0.1
+==============  =====  ======  ======  ========  ==========  ===============
 
-The model is optimistic at 19 of the 24 boundaries by more than 5 ps, up to
-48.3 ps (``pos_ready`` hold at SS), so ``make top-check`` fails.
+On a copy of the views with the ``force_ready`` setup arc of
+``pcu_slow.lib`` lowered by 20 ps the check fails (``force_ready`` setup at
+SS, +22.7 ps).
 
 Differences and their causes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model writer of OpenSTA explains differences of more than 5 ps, and a
-test design with a 350 ps clock tree showed each of them. They have not yet
-been separated on the block itself:
+We traced one path each way through every boundary in both views, and
+mended one cause at a time:
 
-- The setup and hold arcs of the data inputs carry no on-chip variation.
-  ``write_timing_model`` sets the derates aside while it computes the arcs,
-  and the top's ``-cell_delay`` derate does not reach check arcs. The model
-  is optimistic by about 5% of the insertion delay at every input, setup and
-  hold alike (about 26 ps at SS for a 520 ps tree).
-- The clock-to-output arcs hold the late arrival only, so hold at the
-  neighbors' capture registers is optimistic by the block's early-to-late
-  difference at each output.
-- All arcs are scalars in the input transition. The model is written with
-  ideal edges at every input, while the chip drives the clock and data pins
-  through real cells and wires. The clock pin's transition moves the block's
-  insertion, and a data pin's transition moves its first cell.
-- The macros' typical views do not enter any boundary path, since every port
-  is registered beside its pins.
+- ``write_timing_model`` sets the derates aside. On the position port's
+  setup at SS its arc was -182.6 ps, where the block's own paths give
+  -147.9 ps: 306.9 ps of late data, 474.9 ps of early capture clock and a
+  20.1 ps setup time. The derates make up 39.6 ps of the difference. The
+  derated arcs took 21 to 38 ps off the inputs' differences.
+- Each output had the late clock-to-output alone. ``pos_ready``'s arc at SS
+  held the 877 ps path from ``u_loader/ready``, where its early path, from
+  the core reset synchronizer, takes about 784 ps. The early models took 5
+  to 62 ps off the hold differences at the outputs.
+- The first model was timed with ideal transitions. At the top the clock pin
+  sees 58 ps at SS, which makes the block's clock about 16 ps later. This
+  partly cancelled the two causes above.
+- The output arcs carried the driver's transition. On long port nets such as
+  ``force_data[50]`` the receiver sees a slower one.
+- The top's netlist session itself dropped the coupling capacitors that the
+  SPEF lists from the other net's node (3.2 of the 5.6 fF on
+  ``reg_rdata[14]``) when the SPEF was read under ``-path``. It now reads
+  them with ``-keep_capacitive_coupling``, which moved ``register out`` at
+  SS by 22.4 ps and showed a model error that the loss had hidden.
+- The clock-tree arcs are no cause. Raised by 100 ps in a copy of the model,
+  they left every slack as it was.
 
-The fixes belong to the model generation and are not made yet:
-
-- The setup and hold values of each data input are measured with the
-  derates in place, in a session of their own with the input delay at 0 on
-  an ideal edge, and written into the model's scalar arcs.
-- An early model per corner carries the early clock-to-output, and the top
-  reads it with ``read_liberty -min``. The check reads
-  ``pcu_<corner>_early.lib`` where the views hold one.
-- The model is written with the transition that a BUFx2 gives into each
-  input in place of the driving cell, and the chip keeps its transitions at
-  the block's pins close to that.
+Two differences remain above 2.5 ps. At SS the model's clock pin arrives
+about 1.7 ps late, because Liberty holds one lumped pin capacitance
+(2.57 fF) for the block's clock net. At FF on ``force out`` hold the model's
+pin transition is 59.9 ps where the receiver on the resistive
+``force_data[50]`` net sees 76.9 ps, which costs 3.4 ps on the pessimistic
+side.
 
 Limits
 ~~~~~~
@@ -587,9 +626,11 @@ Limits
 Open items and limits
 ---------------------
 
-- The timing models are optimistic by up to 48.3 ps against the netlist and
-  SPEF at a small top level (section Top-level check), and ``make
-  top-check`` fails on them.
+- The early models must be read for hold at the neighbors. ``make
+  views-check`` reads the plain SDC with the netlist and does not read the
+  models, so only ``make top-check`` reads the early models back.
+- Only OpenSTA has read the models. Their clock-to-output arcs hold for a
+  chip that derates cell delays by 5%.
 - The models cover the functional mode alone and have no scan-enable arcs.
   Shift mode at the top needs the netlist and SPEF with the shift SDC. No
   capture mode is constrained.

@@ -105,7 +105,7 @@ the Vt mix and the measured throughput in `doc/vt_throughput.rst`.
 |---|---|---|
 | layout | `pcu.gds` | `make recover` (GDS), copied by `make views` |
 | abstract | `pcu.lef` | `make views` |
-| timing models, SS and FF | `pcu_slow.lib`, `pcu_fast.lib` | `make views`, one corner a session |
+| timing models, SS and FF | `pcu_slow.lib`, `pcu_fast.lib` (late clock-to-output) and `pcu_slow_early.lib`, `pcu_fast_early.lib` (early, for `read_liberty -min`) | `make views`, one corner a session, each arc timed again on the block |
 | netlist | `pcu.v` | `make views` |
 | parasitics | `pcu.spef` | `make recover` (extraction), copied by `make views` |
 | constraints by mode and corner, plain SDC | `pcu_func_slow.sdc`, `pcu_func_fast.sdc`, `pcu_shift_slow.sdc`, `pcu_shift_fast.sdc` | `make views`, from `constraints/` with the reference registers that sign-off chooses on the database |
@@ -172,18 +172,18 @@ small top level between stand-ins for the neighbors) and `make picture`.
 - The views of the database of record (run V1) were written before the
   plain constraints; `make views` now writes plain SDC, checked on run X1's
   closed database (`make views-check`, 0.000 ps from sign-off X1C).
-- The views' timing models are optimistic against the netlist and SPEF at a
-  small top level by up to 48.3 ps (19 of 24 boundary figures over the 5 ps
-  tolerance, every boundary met in both), so `make top-check` fails on run
-  X1's views. The causes found on a test design lie in OpenSTA's model
-  writer (no on-chip variation in the input check arcs, late clock-to-output
-  only, scalar transitions) and are not fixed (`doc/integration.rst`).
-- Run X1's closed database misses one capacitance limit by 0.4%, and the
-  post-route rounds have no capacitance aim below the limit.
-- With the pin plan the position port's input registers stand within 10 um
-  of their pins, but the drain's output registers settled east of bank 3,
-  up to 70 um from the force pins (run X1). The drain needs a region at the
-  force pins, or the force bus a span beside it.
+- The timing models now agree with the netlist and SPEF at the small top
+  level within 3.4 ps on run X1's closed database (first models: up to
+  48.3 ps), and `make top-check` passes there. Hold at the neighbors needs
+  the early models, and only OpenSTA has read them (`doc/integration.rst`,
+  Top-level check).
+- Run X1's closed database misses one capacitance limit by 0.4%. The
+  post-route rounds now aim 10% below each driver's Liberty limit.
+- The drain's output registers stand up to 70 um from the force pins (run
+  X1). The force bus stays between the bank pairs, since `force_valid`'s
+  reset path from the center has the least output slack (+15.0 ps at SS,
+  sign-off X1C) and the farthest data bit keeps +75.4 ps
+  (`doc/floorplan.rst`, Pins).
 - The recovered configuration's goals are run V1's closed figures.
 - With the pin plan the setup margin at SS fell from +16.8 ps (sign-off
   V1C) to +1.08 ps (sign-off X1C), because the scatter's lane selects lost
