@@ -271,6 +271,13 @@ corners. Repairs keep the routed wires wherever they can:
   ``force_data[28]``'s register) at 23.13 fF against 23.04 fF, which
   sign-off X1C failed. The rounds and the recovery count misses against the
   Liberty limits instead.
+- A clock gate whose enable keeps less than 20 ps takes its clock through a
+  buffer first, on the extracted wires, when every register below it
+  launches with slack to spare and none of them is a port register. Such an
+  enable path starts at a register below another gate and ends at the root
+  of its own gate's tree (on the scatter's b13 gate in run X1 it started
+  192 ps late against its end). Each gate takes one buffer a round, since a
+  second one in the same session stopped the hold repair (EST-0104).
 - Setup is repaired by sizing, flavour and pin swaps alone. A register that
   keeps less than 20 ps, and whose own outputs have slack to spare, takes its
   clock through one or two buffers in front of its clock pin
