@@ -168,3 +168,13 @@ on the placed database. Area is standard-cell area without macros.
      - 0 in the router's report after X1's round 3; sign-off routing, DRC and LVS pass (X1C)
      - 9,968 (X1), final
      - ``r15_pin_plan.rst``
+   * - r16
+     - 3598eee (X1E1), 2366527 (X1E4), 3598eee to the route and 52368c4 after it (Y1)
+     - one post-route round on run X1's closed database with the capacitance aim (X1E1, rejected) and with clock-gate skew (X1E4, accepted); ``make signoff`` with both, stopped at round 1 and continued by hand to the closed sign-off (Y1, Y1C: SIGNOFF FAIL on one setup endpoint)
+     - -2.78 (X1E1), +11.71 (X1E4, own extraction); -10.8 (Y1, global route), -59.7, -41.7, -24.9, -7.75 (Y1 routed and rounds, own extraction); -7.75 (Y1C, sign-off)
+     - -0.0078 (Y1, round 3; Y1C)
+     - +2.1 (Y1C, sign-off, FF); met in both modes at every corner
+     - 0 (Y1)
+     - 0 in the router's report after each of Y1's rounds and X1E4's; sign-off routing, DRC and LVS pass (Y1C)
+     - 9,967 (Y1), final
+     - ``r16_closure_fixes.rst``

@@ -80,18 +80,24 @@ Every signal pin now stands at a fixed place from `flow/pin_plan.txt`, each
 bus in bit order at one pitch (`doc/floorplan.rst`, section Pins), and the
 floorplan check fails when a pin is off the plan. The head of `main`
 therefore builds a layout whose pins differ from the database of record,
-which keeps the pin placer's positions. Run X1 is the first build with the
-plan (`runs/r15_pin_plan.rst`). Its closed database meets setup and hold in
-both modes at every corner (`func` SS +1.08 ps, FF hold +2.1 ps), with one
-pin 0.4% over its capacitance limit (23.13 fF against 23.04 fF), so sign-off
-X1C gives SIGNOFF FAIL on `electrical` alone, with 28 checks passed. Run V1's
-closed database had +16.8 ps at SS: the scatter's lane selects lost about
-49 ps from global to detailed routing in run X1, against about 17 ps in run
-V1, and three post-route rounds took the routed -59.70 ps to +1.08 ps. The
-recovery of run X1 and its recovered sign-off had not ended when these
-figures were written. Release 1.1 needs a capacitance aim in the post-route
-rounds, recovered goals at the new closed figures, and a `make signoff` from
-an empty work folder that passes both configurations with `--release`.
+which keeps the pin placer's positions. No build with the plan is signed off
+yet:
+
+| run | closed database, own extraction | sign-off | record |
+|---|---|---|---|
+| X1 (09814b4) | setup +1.08 ps, hold +2.06 ps | X1C: SIGNOFF FAIL, one pin at 23.13 fF against 23.04 fF | `runs/r15_pin_plan.rst` |
+| Y1 (3598eee to the route, 52368c4 after it) | setup -7.75 ps on one endpoint, hold +2.06 ps | Y1C: SIGNOFF FAIL, setup at SS -7.75 ps (`u_scatter/b12_retire` to `bank_b_value[62]`); capacitance met (18.93 fF worst) | `runs/r16_closure_fixes.rst` |
+
+The post-route rounds now aim capacitance 10% below each driver's Liberty
+limit, and a clock gate whose enable is short takes its clock later (one
+round on run X1's closed database took it from +1.08 to +11.71 ps, trial
+X1E4). In run Y1 three rounds took the routed -59.70 ps to -7.75 ps, and
+the last reroute moved the worst path after the sizing had judged it. Run
+V1's closed database had +16.8 ps at SS: the scatter's lane selects lose
+about 49 ps from global to detailed routing with the plan, against about
+17 ps in run V1. Release 1.1 needs a closed database that meets setup with
+the plan, recovered goals at its figures, and a `make signoff` from an empty
+work folder that passes both configurations with `--release`.
 
 ## Hand-off views
 
@@ -129,9 +135,9 @@ generator writes, runs the four-state reset check, runs
 runs the flow through global placement, holds the placed design to the
 floorplan, pin plan and scan targets (`make floorplan-check`), and runs
 `signoff run signoff/pcu.toml --early` on the placed database. `.ci/run`
-calls it. It passed on a clean clone of commit 6416db1 with an empty
-HOME in 30 minutes, with run X1 on the machine beside it; the floorplan
-check then held all 273 pins of its own placement to the pin plan.
+calls it. It passed on a clean clone of commit b674d46 with an empty
+HOME in 27 minutes, with run Y1's post-route rounds on the machine beside
+it. The later commits change documents and runs/ alone.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (post-route repair, three rounds), `make final` (the
@@ -177,8 +183,9 @@ small top level between stand-ins for the neighbors) and `make picture`.
   48.3 ps), and `make top-check` passes there. Hold at the neighbors needs
   the early models, and only OpenSTA has read them (`doc/integration.rst`,
   Top-level check).
-- Run X1's closed database misses one capacitance limit by 0.4%. The
-  post-route rounds now aim 10% below each driver's Liberty limit.
+- Run X1's closed database missed one capacitance limit by 0.4%. The
+  post-route rounds now aim 10% below each driver's Liberty limit, and
+  sign-off Y1C finds the worst pin at 18.93 fF of 23.04 fF.
 - The drain's output registers stand up to 70 um from the force pins (run
   X1). The force bus stays between the bank pairs, since `force_valid`'s
   reset path from the center has the least output slack (+15.0 ps at SS,
@@ -186,8 +193,10 @@ small top level between stand-ins for the neighbors) and `make picture`.
   (`doc/floorplan.rst`, Pins).
 - The recovered configuration's goals are run V1's closed figures.
 - With the pin plan the setup margin at SS fell from +16.8 ps (sign-off
-  V1C) to +1.08 ps (sign-off X1C), because the scatter's lane selects lost
-  about 49 ps from global to detailed routing in run X1.
-- Run X1's recovered sign-off and own checks had not ended, so no
-  recovered figures exist for the pin plan. Releases 1.0.1 and 1.1 are not
-  declared, and the target table above stays run V1's.
+  V1C) to +1.08 ps (sign-off X1C) and -7.75 ps (sign-off Y1C), because the
+  scatter's lane selects lose about 49 ps from global to detailed routing.
+  The post-route sizing judges its moves on estimated wires, and the reroute
+  of run Y1's last round put one endpoint 20 ps below the estimate.
+- No recovered sign-off or own check has run on a database with the pin
+  plan. Releases 1.0.1 and 1.1 are not declared, and the target table above
+  stays run V1's.
