@@ -575,6 +575,10 @@ register out    setup  FF      4669.2    4667.7        +1.5             +7.0
 register out    hold   FF        74.7      73.6        +1.1             +0.1
 ==============  =====  ======  ======  ========  ==========  ===============
 
+On the views of run Y1's recovered database, written at the same commit,
+the check also passed, every difference between -3.4 and +2.8 ps
+(Oxalis-PCU run record r16).
+
 On a copy of the views with the ``force_ready`` setup arc of
 ``pcu_slow.lib`` lowered by 20 ps the check fails (``force_ready`` setup at
 SS, +22.7 ps).

@@ -185,11 +185,23 @@ The picture of run Y1's closed database by unit (``make picture``) is
 ``runs/r16_units.png``. The drain (yellow) stands east of bank 3 as in run
 X1.
 
+``make views`` then wrote run Y1's views from the recovered database, and
+``make top-check`` passed on them in 2 min 43 s: every boundary met, the
+largest difference +2.8 ps (``force_ready`` setup at SS) and -3.4 ps
+(``force out`` hold at FF), the stand-ins within 145.5 of 360 ps and
+152.2 of 2,250 ps. The worst boundary slacks from the netlist and SPEF are
+254.3 ps setup (``force out``) and 112.7 ps hold at SS, and 45.9 ps hold at
+FF (``force out``).
+
+The recovery ran on the closed database beside sign-off Y1C (951 s): 7,103
+cells swapped (2,546 LVT and 4,557 SLVT to RVT), RVT from 54.3% to 64.5% of
+the cells, setup -7.75 to -6.48 ps and hold +2.06 ps by its own extraction.
+
 What was not run
 ----------------
 
-- Run Y1's recovered sign-off, its own checks and the top check of its views
-  did not run within the session, and ``signoff/pcu_recovered.toml`` keeps
+- Run Y1's recovered sign-off and its own checks did not run within the
+  session, and ``signoff/pcu_recovered.toml`` keeps
   run V1's goals, since the closed database misses.
 - ``runs/signoff.csv`` was not recorded again.
 - Release 1.1 is not declared: no closed database with the pin plan meets
