@@ -113,7 +113,7 @@ Run Y1
 ------
 
 Run Y1 started at 04:41 UTC on an otherwise idle machine (the trials above
-and a helper's views runs at 4 threads beside it). Up to the routed database
+and views trials at 4 threads beside it). Up to the routed database
 it repeated run X1 exactly, since no file that those stages read had
 changed: global route -10.8 / -142.0 ps, and the same wire length
 (586,264 um) and via count (716,737) after detailed routing. The recipe was
