@@ -197,6 +197,12 @@ The recovery ran on the closed database beside sign-off Y1C (951 s): 7,103
 cells swapped (2,546 LVT and 4,557 SLVT to RVT), RVT from 54.3% to 64.5% of
 the cells, setup -7.75 to -6.48 ps and hold +2.06 ps by its own extraction.
 
+A fourth round, run alone on a copy of run Y1's closed database
+(``make eco ECO_ROUNDS=1`` at commit e7d8f44, trial Y1E4), took setup from
+-7.75 to +12.27 ps by its own extraction, hold +2.06 ps, with one cell
+added, 7 nets rerouted and 0 router markers (1,829 s). Its database was not
+taken through the final stage or signed off.
+
 What was not run
 ----------------
 

@@ -196,7 +196,10 @@ small top level between stand-ins for the neighbors) and `make picture`.
   V1C) to +1.08 ps (sign-off X1C) and -7.75 ps (sign-off Y1C), because the
   scatter's lane selects lose about 49 ps from global to detailed routing.
   The post-route sizing judges its moves on estimated wires, and the reroute
-  of run Y1's last round put one endpoint 20 ps below the estimate.
+  of run Y1's last round put one endpoint 20 ps below the estimate. A
+  fourth round on a copy of Y1's closed database reached +12.27 ps by its
+  own extraction (trial Y1E4, not signed off), so the next build should
+  run four rounds.
 - No recovered sign-off or own check has run on a database with the pin
   plan. Releases 1.0.1 and 1.1 are not declared, and the target table above
   stays run V1's.
