@@ -162,8 +162,8 @@ Second review
      - high
      - A short pass starts accumulating while the drain of the previous pass
        is still reading the banks, so its sums mix with the old pass's.
-     - The next pass streams only after the drain has sent and cleared its
-       last entry.
+     - The next pass streams only after the drain has read and cleared every
+       bank row.
      - Bench run ``case=edges``, part ``long_short`` (H = N = 256, then
        H = N = 8 at once). Bench run ``case=workload``.
 

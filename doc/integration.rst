@@ -155,7 +155,8 @@ clock          functional  shift       serves
 into eight slices, and the tree builder builds the tree below each slice's
 taps (Oxalis-PCU floorplan, clocking and power, section Clocking). ``clk_reg``
 has a small tree of its own. The two clocks need no phase relation, since the
-register port crosses to the core through synchronizers.
+register port crosses to the core through synchronizers. In functional mode
+``clk_core`` must run at least twice as fast as ``clk_reg``.
 
 Insertion delays are register clock arrivals after the pin, midway between
 early and late. The sign-off and clock-report figures include the delay of

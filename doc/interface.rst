@@ -72,8 +72,10 @@ before a transfer, and the receiver of force records may lower
 
 The rules at the pins are:
 
-- ``pos_ready``, ``force_valid``, ``force_data``, ``reg_ack`` and
-  ``reg_rdata`` come straight from flops.
+- ``force_data`` and ``reg_rdata`` come straight from flops. ``pos_ready``,
+  ``force_valid`` and ``reg_ack`` come from flops gated by the reset of their
+  domain, which in test mode is the raw pin, so in test mode they fall with
+  the pin without a clock edge.
 - ``pos_valid`` and ``pos_data`` go straight into flops. ``force_ready``
   passes at most a few gates to the enables of the force port's output flops.
 - The position and force signals have 360 ps of the core period outside the
@@ -108,9 +110,9 @@ Registers
 ---------
 
 Addresses are word addresses. Every access is acknowledged, including those
-to unmapped addresses, which read 0 and ignore writes. Unused bits read 0.
-Address bits are decoded in full, so no register appears at a second
-address.
+to unmapped addresses, which read 0, ignore writes and are never held. Unused
+bits read 0. Address bits are decoded in full, so no register appears at a
+second address.
 
 ===========  ============  =====  ========  =====  =================================================
 address      name          bits   reset     held   meaning
@@ -177,8 +179,8 @@ Passes overlap as follows, and the host sees only their effect on
   drain.
 - When pass k + 1 is loaded while pass k still drains, ``pos_ready`` stays
   low until pass k + 1 starts streaming and has streamed its last neighbor.
-- Pass k + 1 starts streaming only after the drain of pass k has sent and
-  cleared its last entry, so each pass reports its own forces alone.
+- Pass k + 1 starts streaming only after the drain of pass k has read and
+  cleared every bank row, so each pass reports its own forces alone.
 
 Meeting points
 --------------
@@ -265,9 +267,9 @@ free and what the host does to fix it.
        reset or the clear, is served after the clear ends, including one made
        in the first ``clk_reg`` cycle after the release. A write that was
        performed and then undone by the reset may be performed again. Every
-       write is idempotent, so the result is the written value or, if the
-       host had completed the handshake before the reset, the reset value.
-       The host writes its settings again after a core reset.
+       write is idempotent, so the result is the reset value if ``reg_ack``
+       for the write rose before the bank clear ended, and the written value
+       otherwise. The host writes its settings again after a core reset.
    * - ``rst_reg_n`` alone in mid-traffic
      - ``reg_ack`` is low during the reset and the port's request level falls.
        An access that the core has not yet performed is abandoned, and one
@@ -276,10 +278,11 @@ free and what the host does to fix it.
        its passes and its registers are unaffected, and records keep flowing
        on both stream ports.
    * - Register access right after ``rst_reg_n``
-     - The host may raise ``reg_req`` in the first ``clk_reg`` cycle after
-       the release. The port takes it only after four ``clk_reg`` cycles and
-       once the core's acknowledge level is low, so an acknowledge of the
-       abandoned access never completes the new request.
+     - The host may raise ``reg_req`` while ``rst_reg_n`` is low or in the
+       first ``clk_reg`` cycle after the release. The port takes it only
+       after four ``clk_reg`` cycles and once the core's acknowledge level is
+       low, so an acknowledge of the abandoned access never completes the new
+       request.
 
 Not specified
 -------------
@@ -288,5 +291,10 @@ The number of cycles from a record to its force record, the cycle in which a
 register access is performed and the exact cycles of the STATUS bits are not
 part of the interface. A testbench checks the order and values of records and
 register data, and counts cycles only for throughput: the target of the
-sustained workload and the issue rule of the specification (section
-Throughput), each with an allowance for latency.
+sustained workload, and the issue rule of the specification (section
+Throughput) with an allowance for latency of 163 cycles for the pipeline and
+the bank row scan plus 10 cycles for each group. Under that rule a pass
+without stalls, from its first record accepted to its last force record sent,
+takes no more than H + N cycles of load, the rule's issue cycles of each group
+but at least N, one cycle for each force record and the allowance (Oxalis-PCU
+microarchitecture, section Latency allowance).

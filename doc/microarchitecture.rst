@@ -256,3 +256,47 @@ The round trip is therefore 8 cycles, and at one mask a cycle eight entries
 are in flight. The queue holds 10 entries, the head included. The two more
 let the stream run ahead while a leftover of three or more pairs holds the
 head back, so the window still finds a mask after it.
+
+Latency allowance
+~~~~~~~~~~~~~~~~~
+
+Oxalis-PCU interface, section Not specified, bounds an unstalled pass by its
+load, its issue under the rule of the specification, its drain at one record
+a cycle and an allowance for the cycles in which none of these moves. The allowance follows from the
+stages above, at six lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - cycles outside the load, the issue and the drain
+     - cycles
+   * - last record to the first neighbor read: the loader's flag, the take
+       and the first group's ``LANES`` home reads
+     - 10
+   * - first neighbor read to its issue: S1 to S5 and the queue head
+     - 5
+   * - last slot's issue to the drain's first row read: P0 to P13, A0, A1 and
+       the drain's idle detect
+     - 18
+   * - drain: row reads that send no record, and the output register
+     - 130
+   * - fixed part
+     - 163
+   * - each group: its retire slots and the group change
+     - 10
+
+The drain reads a bank row a cycle, but it queues at most two rows with
+touched entries, so a row with a single touched entry can take two cycles.
+The worst cases, one entry in the last row or touched and empty rows in turn,
+end 130 cycles later than a drain of one record a cycle.
+
+A group adds its retire slots, two a cycle, or one a cycle when their home
+indices share a bank, so at most ``LANES`` cycles. While N is short the group
+limit holds the stream, since group g + 2 is read only after group g has
+retired. Two groups then take at most 2 ``LANES`` + 10 cycles besides their
+issue: 8 from the last neighbor read to the window for an end entry without
+pairs, the retire slots, 2 for the retire flag and the next group's start, and
+the ``LANES`` home reads. That is ``LANES`` + 5 a group, and each group's
+count holds at least N, one cycle or more, so a group adds at most ``LANES`` +
+4 cycles.

@@ -152,10 +152,11 @@ Unused bits read 0. A TABLE write goes to both copies of the table; a read
 returns copy A. The table is not cleared by a reset.
 
 STATUS is a snapshot for software. Loading is high from a pass's first
-record until the stream takes the pass, streaming from then until the
-compactor has issued the pass's last retire slot, draining from then until
-the pass's last force record has been sent, and clearing during the
-bank clear after a core reset. Two bits can be high at once while passes
+record until its last record is accepted, streaming from when the stream
+takes the pass until the compactor has issued the pass's last retire slot,
+draining from then until the drain has read and cleared all 128 bank rows,
+which ends after the pass's last force record, and clearing during the bank
+clear after a core reset. Two bits can be high at once while passes
 overlap.
 
 Operation
@@ -189,7 +190,7 @@ Overlap of passes
 The loader accepts the records of pass k+1 as soon as the stream has read
 the last neighbor record of pass k, so loading of pass k+1 overlaps the tail
 of pass k and its drain. Pass k+1 starts streaming only after the drain of
-pass k has sent and cleared its last entry, so each pass reports its own
+pass k has read and cleared every bank row, so each pass reports its own
 forces alone. Force records of pass k always leave before those of pass k+1.
 
 Force table access
@@ -200,8 +201,8 @@ macro. A TABLE read or write is therefore held until no pass is streaming
 and no pair is queued or in a pipeline, and the next pass does not start
 streaming while a TABLE access is waiting. The access is acknowledged only
 after it has been performed. A pass uses the table as it stands when the
-pass starts streaming. Accesses to CUTOFF, PASS_LENGTH, TABLE_SHIFT and
-STATUS are never held.
+pass starts streaming. Accesses to any address outside 0x100 to 0x1FF are
+never held.
 
 Group limit
 ~~~~~~~~~~~
@@ -215,10 +216,11 @@ Throughput
 ~~~~~~~~~~
 
 The target is at least 0.75 pair tests per lane per cycle on the sustained
-workload: two or more back-to-back passes with H = N = 256, in which 25% to
-26% of the tested pairs survive the coarse test, counted from the first
-record accepted to the last force record sent. A pass makes H * N pair
-tests.
+workload: two or more back-to-back passes with H = N = 256, with particles
+spread uniformly over one cube, distinct indices and types 1 to 15, the side
+chosen so that 25% to 26% of the tested pairs survive the coarse test,
+counted from the first record accepted to the last force record sent. A pass
+makes H * N pair tests.
 
 The issue of pairs to the two force pipelines also follows a rule of its
 own, which holds for any mix of survivors. The compactor takes the surviving
@@ -293,6 +295,8 @@ clock          func       shift       serves
 ``clk_reg``    5 ns       10 ns       the register port, asynchronous to the core
 =============  =========  ==========  ===========================================
 
+In functional mode ``clk_core`` must run at least twice as fast as ``clk_reg``.
+
 Full scan is inserted after synthesis. ``scan_en`` drives the clock gates'
 test enable, ``test_mode`` selects the raw reset pins, and the chains stay
 within one clock domain. The RTL carries ``scan_in`` and ``scan_out`` with
@@ -327,8 +331,11 @@ scan_out[23:0]     out   west   scan chain outputs
 =================  ====  =====  ==========================================
 
 A transfer on the position or force port takes place at a rising edge of
-``clk_core`` at which both valid and ready are high. ``pos_ready``,
-``force_valid``, ``force_data``, ``reg_ack`` and ``reg_rdata`` come from flops.
+``clk_core`` at which both valid and ready are high. ``force_data`` and
+``reg_rdata`` come straight from flops. ``pos_ready``, ``force_valid`` and
+``reg_ack`` come from flops gated by the reset of their domain, which in test
+mode is the raw pin, so in test mode they fall with the pin without a clock
+edge.
 ``pos_valid`` and ``pos_data`` go straight into flops; ``force_ready`` passes
 at most a few gates to the enables of the force port's output flops. Once
 ``force_valid`` is high, it and ``force_data`` hold until the transfer.
