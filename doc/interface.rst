@@ -156,8 +156,8 @@ addresses 0 to H - 1 and the next N to neighbor buffer addresses 0 to N - 1.
 The record after them is the first record of the next pass.
 
 The pass makes H times N pair tests. Home records are taken in groups of
-``LANES`` (6), and the last group holds the remaining H mod 6 records when
-H is not a multiple of 6. Grouping changes no result.
+``LANES`` (6), and the last group holds the remaining H mod ``LANES``
+records when H is not a multiple of ``LANES``. Grouping changes no result.
 
 Results
 ~~~~~~~
@@ -238,8 +238,8 @@ free and what the host does to fix it.
    * - H = 256 or N = 256
      - A normal pass, and the reset value of PASS_LENGTH.
    * - H not a multiple of ``LANES``
-     - The last group holds H mod 6 home records. The unused lanes test
-       nothing, and no record comes from them.
+     - The last group holds H mod ``LANES`` home records. The unused lanes
+       test nothing, and no record comes from them.
    * - A record of type 0
      - It takes its buffer slot and counts in H or N and in the H times N pair
        tests. It is in no pair, and a home record of type 0 does not touch its
@@ -292,9 +292,10 @@ register access is performed and the exact cycles of the STATUS bits are not
 part of the interface. A testbench checks the order and values of records and
 register data, and counts cycles only for throughput: the target of the
 sustained workload, and the issue rule of the specification (section
-Throughput) with an allowance for latency of 163 cycles for the pipeline and
-the bank row scan plus 10 cycles for each group. Under that rule a pass
-without stalls, from its first record accepted to its last force record sent,
-takes no more than H + N cycles of load, the rule's issue cycles of each group
-but at least N, one cycle for each force record and the allowance (Oxalis-PCU
+Throughput) with an allowance for latency of ``LANES`` + 157 cycles for the
+pipeline and the bank row scan plus ``LANES`` + 4 cycles for each group (163
+and 10 at six lanes). Under that rule a pass without stalls, from its first
+record accepted to its last force record sent, takes no more than H + N
+cycles of load, the rule's issue cycles of each group but at least N, one
+cycle for each force record and the allowance (Oxalis-PCU
 microarchitecture, section Latency allowance).

@@ -262,28 +262,36 @@ Latency allowance
 
 Oxalis-PCU interface, section Not specified, bounds an unstalled pass by its
 load, its issue under the rule of the specification, its drain at one record
-a cycle and an allowance for the cycles in which none of these moves. The allowance follows from the
-stages above, at six lanes.
+a cycle and an allowance for the cycles in which none of these moves. The
+allowance follows from the stages above. The last column gives the figures
+of the built block, which has six lanes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 64 20 16
 
    * - cycles outside the load, the issue and the drain
      - cycles
+     - at six lanes
    * - last record to the first neighbor read: the loader's flag, the take
        and the first group's ``LANES`` home reads
+     - ``LANES`` + 4
      - 10
    * - first neighbor read to its issue: S1 to S5 and the queue head
+     - 5
      - 5
    * - last slot's issue to the drain's first row read: P0 to P13, A0, A1 and
        the drain's idle detect
      - 18
+     - 18
    * - drain: row reads that send no record, and the output register
      - 130
+     - 130
    * - fixed part
+     - ``LANES`` + 157
      - 163
    * - each group: its retire slots and the group change
+     - ``LANES`` + 4
      - 10
 
 The drain reads a bank row a cycle, but it queues at most two rows with

@@ -476,5 +476,5 @@ What the bench leaves out
   pairing pass are checked, the latter with an allowance for latency.
 - The budget of the pairing pass is looser than the interface's bound. Its
   2,938 cycles hold 256 for latency and 18 for retire slots, while the
-  interface's allowance of 163 cycles plus 10 a group gives 2,887 for that
-  pass, so a design up to 51 cycles slower than the bound still passes.
+  interface's latency allowance at six lanes gives 2,887 for that pass, so a
+  design up to 51 cycles slower than the bound still passes.

@@ -204,7 +204,7 @@ small top level between stand-ins for the neighbors) and `make picture`.
   plan. Releases 1.0.1 and 1.1 are not declared, and the target table above
   stays run V1's.
 - The bench's cycle budget of the pairing pass (2,938 cycles) is 51 cycles
-  looser than the bound that the interface now states for it (2,887, an
-  allowance of 163 cycles plus 10 a group), so the bench would pass a design
+  looser than the bound that the interface now states for it (2,887 by
+  its latency allowance at six lanes), so the bench would pass a design
   up to 51 cycles slower than the bound on that pass (`doc/verification.rst`,
   What the bench leaves out).
