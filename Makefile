@@ -50,19 +50,22 @@ route:
 
 # Post-route repair of what the routed, extracted database still misses. Each round rewrites
 # 5_route.odb only when it changed something and came out better, and the routed original is
-# kept beside it. The second round repairs the nets that the first one added, on their own
-# extracted wires, and what a round that repaired the clock gave back. Run V1's second round
-# ended at -4.95 ps on one endpoint, so a third runs; on a closed database it finds nothing
-# to do, or sizes the drivers of pins over the slew aim.
-ECO_ROUNDS ?= 3
+# kept beside it. Each round repairs the nets that the one before added, on their own
+# extracted wires, and what a round that repaired the clock gave back. In run Z1 the third
+# round ended at -7.75 ps on one endpoint and the fourth at +12.27 ps. The last round repairs
+# hold to 4 ps for the recovery's goal, and the flavour pass then swaps flavours alone,
+# which keeps every wire.
+ECO_ROUNDS ?= 4
+ECO_LAST_HOLD_MARGIN ?= 4
 ECO_SCRIPT ?= $(CURDIR)/flow/eco.tcl
 
 eco:
 	rm -f $(FLOW_RESULTS)/5_4_eco_unjudged.txt
 	for round in $$(seq $(ECO_ROUNDS)); do \
-	  PCU_ECO_ROUND=$$round PCU_ECO_ROUNDS=$(ECO_ROUNDS) \
+	  PCU_ECO_ROUND=$$round PCU_ECO_ROUNDS=$(ECO_ROUNDS) PCU_ECO_LAST_HOLD_MARGIN=$(ECO_LAST_HOLD_MARGIN) \
 	    $(ORFS) NUM_CORES=$(LONG_CORES) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco_$$round || exit 1; \
 	done
+	$(ORFS) NUM_CORES=$(LONG_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_flavour.tcl RUN_LOG_NAME_STEM=5_5_eco_flavour
 
 # The final stage writes the closed database, without leakage recovery.
 final:

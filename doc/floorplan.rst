@@ -239,7 +239,8 @@ table address whose short path joins the adder path two gates before the pin.
 ``flow/hold_fix.tcl`` walks each such hold path back from its endpoint and puts
 a delay cell in front of the first input pin whose setup slack can carry it.
 
-``make eco`` (``flow/eco.tcl``) is the post-route stage, run in three rounds.
+``make eco`` (``flow/eco.tcl``) is the post-route stage, run in four rounds
+and followed by a flavour pass.
 Each round extracts the routed database in a session of its own, reads the
 constraints again on the extracted clock arrivals (the port budgets count
 from the register nearest the mean arrival, which the written SDC of the
@@ -278,13 +279,18 @@ corners. Repairs keep the routed wires wherever they can:
   of its own gate's tree (on the scatter's b13 gate in run X1 it started
   192 ps late against its end). Each gate takes one buffer a round, since a
   second one in the same session stopped the hold repair (EST-0104).
-- Setup is repaired by sizing, flavour and pin swaps alone. A register that
-  keeps less than 20 ps, and whose own outputs have slack to spare, takes its
-  clock through one or two buffers in front of its clock pin
+- Setup is repaired to 10 ps by sizing, flavour and pin swaps alone. A
+  register that keeps less than 20 ps, and whose own outputs have slack to
+  spare, takes its clock through one or two buffers in front of its clock pin
   (``flow/useful_skew.tcl``). Port registers are left out, since their
   clocks must stay near the mean.
-- Hold is repaired to 2 ps. Scan enable is held in each sign-off mode, so its
-  paths get no hold repair.
+- Hold is repaired to 2 ps. Scan enable is held in each sign-off mode, so
+  its paths get no hold repair.
+- The last round repairs hold to 4 ps, above the recovery's goal of
+  3.0 ps (run V1's closed figure), because the recovery keeps the closed
+  database's worst slack and no more. A last round that sized for 20 or
+  30 ps of setup came out at +12.00 and +8.41 ps after the reroute, against
+  +12.27 ps before it, and was rejected (trials Z1E5 and Z1E6).
 - A buffer that splits a port's net leaves the port on its output net, so the
   two nets swap names and the port's net keeps the port's name; otherwise the
   written netlist closes a loop through the buffer (run R1G).
@@ -322,6 +328,25 @@ which a later round clears when its own result passes the check or the
 database meets setup, hold, slew and capacitance. The last round judges
 every change it makes, and the stage stops with FLW-0934 rather than end on
 a noted round whose database misses.
+
+The flavour pass (``flow/eco_flavour.tcl``) follows the last round. The
+rounds judge their sizing on placement estimates of the changed nets, and
+the reroute can then move a path by 20 ps (run Y1, round 3). A flavour swap
+keeps the cell's footprint and every wire, so the pass works on extracted
+parasitics throughout. Cells on the setup paths below 20 ps at SS go one
+flavour faster (RVT to LVT, LVT to SLVT), a batch at a time, for as long as
+setup WNS rises. Cells on the hold paths below 4 ps at FF then go one
+flavour slower where every setup path that they touch keeps 35 ps. The aims
+lie above the recovery's goals of 16.8 ps and 3.0 ps. Registers, clock gates and the clock network keep their
+flavour, so no clock arrival moves. Cells on port paths may only go faster:
+the flow's SDC leaves ``test_mode`` free, so the reset's bypass multiplexer
+puts the whole reset tree on a port path from ``rst_core_n``, and on run
+Z1's routed database the worst setup path ran through it. The database is
+extracted again in a session of its own and replaces ``5_route.odb`` only
+when no figure ends worse. On run Z1's routed database, before any round,
+the pass alone took setup from -59.70 to -11.40 ps and hold from -5.06 to
++1.25 ps with 335 swaps in 276 s (trial Z1F). The path left at -11.40 ps
+was SLVT throughout.
 
 Earlier forms of the stage failed. Routing every signal net again moved
 every path (run Q1: -96.3 to -146.7 ps). Repair with ``repair_design`` on

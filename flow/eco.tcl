@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 set start_time [clock seconds]
 set block [ord::get_db_block]
 
-foreach name {RCX_RULES DONT_USE_CELLS FILL_CELLS HOLD_SLACK_MARGIN} {
+foreach name {RCX_RULES DONT_USE_CELLS FILL_CELLS HOLD_SLACK_MARGIN PCU_ECO_LAST_HOLD_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 930 "ECO: $name is not set"
   }
@@ -162,6 +162,13 @@ if {$clock_changes} {
 # and the stage stops with an error rather than end on a noted round whose database misses.
 set eco_round [expr {[info exists ::env(PCU_ECO_ROUND)] ? $::env(PCU_ECO_ROUND) : 1}]
 set last_round [expr {![info exists ::env(PCU_ECO_ROUNDS)] || $eco_round >= $::env(PCU_ECO_ROUNDS)}]
+# Setup is repaired to 10 ps and hold to 2 ps. The last round repairs hold to the margin that
+# the leakage recovery's goal asks of the closed database, since the recovery keeps its worst
+# slack and no more. A last round that sized for 20 or 30 ps of setup came out at 12.00 and
+# 8.41 ps after the reroute, against 12.27 ps before it (trials Z1E5 and Z1E6).
+set eco_setup_margin 10
+set eco_hold_margin 2
+if {$last_round} { set eco_hold_margin $::env(PCU_ECO_LAST_HOLD_MARGIN) }
 set unjudged_note $::env(RESULTS_DIR)/5_4_eco_unjudged.txt
 proc eco_closed {timing} {
   expr {[dict get $timing setup_wns] >= 0 && [dict get $timing hold_wns] >= 0 &&
@@ -180,7 +187,8 @@ proc eco_standing {timing} {
   }
 }
 
-if {$clock_changes == 0 && [eco_closed $before] && $over_aim == 0 && $capacitance_over_aim == 0} {
+if {$clock_changes == 0 && [eco_closed $before] && $over_aim == 0 && $capacitance_over_aim == 0 &&
+    [dict get $before setup_wns] >= $eco_setup_margin && [dict get $before hold_wns] >= $eco_hold_margin} {
   eco_standing $before
   puts "ECO: nothing to repair, 5_route.odb stands"
   exit
@@ -223,7 +231,7 @@ if {[pcu_useful_skew BUFx2_ASAP7_75t_L 10 20 $port_registers gates]} {
   estimate_parasitics -placement
   eco_read_spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
 }
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 # Useful skew aims at 20 ps. At 30 ps, run S1 delayed 43 registers that were 2 to 3 ps short
 # of it, and each of their leaf clock nets lost its wire and was routed again whole. The
 # clock buffers' own nets are short and stay unestimated until the next round reads them
@@ -236,7 +244,6 @@ for {set round 0} {$round < 3 && [pcu_useful_skew BUFx2_ASAP7_75t_L 10 20 $port_
 # then stopped on pins without access beside them (DRT-1231). Scan enable is held in each
 # sign-off mode, so its paths into the scan flops get no hold repair here.
 set_false_path -hold -from [get_ports scan_en]
-set eco_hold_margin 2
 source $::env(PCU_FLOW_DIR)/hold_fix.tcl
 if {[pcu_remove_critical_hold_cells]} {
   pcu_hold_fix eco_first $eco_hold_margin 8 placement
