@@ -20,8 +20,8 @@ layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6"
 reason = "leakage recovery swaps cells to a slower flavour of the same size on the closed, routed database"
 
 # GOALS
-# The recovery gives no timing back: the worst setup and hold slack over both modes and every
-# corner stay at least those of the closed database (sign-off V1C, run V1).
+# The recovery gives no timing back. The worst setup and hold slack over both modes and every
+# corner stay at least run V1's closed figures (sign-off V1C).
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.016833

@@ -80,24 +80,25 @@ Every signal pin now stands at a fixed place from `flow/pin_plan.txt`, each
 bus in bit order at one pitch (`doc/floorplan.rst`, section Pins), and the
 floorplan check fails when a pin is off the plan. The head of `main`
 therefore builds a layout whose pins differ from the database of record,
-which keeps the pin placer's positions. No build with the plan is signed off
-yet:
+which keeps the pin placer's positions. Builds with the plan:
 
 | run | closed database, own extraction | sign-off | record |
 |---|---|---|---|
 | X1 (09814b4) | setup +1.08 ps, hold +2.06 ps | X1C: SIGNOFF FAIL, one pin at 23.13 fF against 23.04 fF | `runs/r15_pin_plan.rst` |
 | Y1 (3598eee to the route, 52368c4 after it) | setup -7.75 ps on one endpoint, hold +2.06 ps | Y1C: SIGNOFF FAIL, setup at SS -7.75 ps (`u_scatter/b12_retire` to `bank_b_value[62]`); capacitance met (18.93 fF worst) | `runs/r16_closure_fixes.rst` |
+| Z1 (c78bdee to the route, 55ac7a7 after it) | setup +12.27 ps, hold +4.38 ps | Z1C: SIGNOFF PASS (setup at SS +12.28 ps, hold at FF +4.38 ps); Z1R: SIGNOFF OPEN, the setup goal alone (+12.31 ps against 16.83 ps) | `runs/r17_hold_margin_and_flavour_pass.rst` |
 
-The post-route rounds now aim capacitance 10% below each driver's Liberty
-limit, and a clock gate whose enable is short takes its clock later (one
-round on run X1's closed database took it from +1.08 to +11.71 ps, trial
-X1E4). In run Y1 three rounds took the routed -59.70 ps to -7.75 ps, and
-the last reroute moved the worst path after the sizing had judged it. Run
-V1's closed database had +16.8 ps at SS: the scatter's lane selects lose
-about 49 ps from global to detailed routing with the plan, against about
-17 ps in run V1. Release 1.1 needs a closed database that meets setup with
-the plan, recovered goals at its figures, and a `make signoff` from an empty
-work folder that passes both configurations with `--release`.
+Run Z1 ran the stages of `make signoff` in its order: `make route` from an
+empty work folder, then four post-route rounds and the flavour pass, the
+final stage, both sign-offs with `--record` and the own checks. Rounds 1 to
+3 repeated run Y1 to the digit, round 4 closed setup, and the last round now
+repairs hold to 4 ps. `runs/signoff.csv` holds sign-off Z1C's and Z1R's
+figures, and every own check passes on the recovered database. The recovered setup goal (run V1's 16.83 ps) is not met: the
+worst path, into the force table's address in pipeline A, keeps +12.3 ps
+and is SLVT throughout, and fifth rounds that sized for more setup came
+out worse after the reroute. It stands in `signoff/pending`. Release 1.1
+needs a recovered database that meets that goal and a `make signoff` that
+passes both configurations with `--release`.
 
 ## Hand-off views
 
@@ -140,7 +141,8 @@ HOME in 27 minutes, with run Y1's post-route rounds on the machine beside
 it. The later commits change documents and runs/ alone.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make eco` (post-route repair, three rounds), `make final` (the
+`make route`, `make eco` (post-route repair, four rounds and a flavour
+pass), `make final` (the
 closed database and its GDS), `make recover` (leakage recovery into
 `build/recovered`), `make views`, `make views-check`, `make signoff` (a
 clean rebuild, both databases, the views, both sign-off configurations and
@@ -191,18 +193,21 @@ small top level between stand-ins for the neighbors) and `make picture`.
   reset path from the center has the least output slack (+15.0 ps at SS,
   sign-off X1C) and the farthest data bit keeps +75.4 ps
   (`doc/floorplan.rst`, Pins).
-- The recovered configuration's goals are run V1's closed figures.
+- The recovered configuration's goals are run V1's closed figures (setup
+  16.83 ps, hold 3.01 ps). Run Z1's recovered database meets the hold goal
+  (+4.38 ps) and misses the setup goal with +12.31 ps
+  (`signoff/pending`).
 - With the pin plan the setup margin at SS fell from +16.8 ps (sign-off
-  V1C) to +1.08 ps (sign-off X1C) and -7.75 ps (sign-off Y1C), because the
-  scatter's lane selects lose about 49 ps from global to detailed routing.
-  The post-route sizing judges its moves on estimated wires, and the reroute
-  of run Y1's last round put one endpoint 20 ps below the estimate. A
-  fourth round on a copy of Y1's closed database reached +12.27 ps by its
-  own extraction (trial Y1E4, not signed off), so the next build should
-  run four rounds.
-- No recovered sign-off or own check has run on a database with the pin
-  plan. Releases 1.0.1 and 1.1 are not declared, and the target table above
-  stays run V1's.
+  V1C) to +12.28 ps (sign-off Z1C). The worst path now runs from
+  `u_pipe_a/carry3[3]` through 24 SLVT gates to the force table's address
+  (`u_pipe_a/u_table/u_macro/addr_in[7]`), so the flavour pass cannot lift
+  it, and the post-route sizing judges its moves on estimated wires, so a
+  larger setup margin in a fifth round came out worse after the reroute
+  (trials Z1E5 and Z1E6).
+- Run Z1 did not run as one `make signoff` invocation, but as its stages
+  in the recipe's order, with a fourth-round trial beside it. Release
+  1.0.1 and 1.1 are not declared, and the target table above stays run
+  V1's.
 - The bench's cycle budget of the pairing pass (2,938 cycles) is 51 cycles
   looser than the bound that the interface now states for it (2,887 by
   its latency allowance at six lanes), so the bench would pass a design
