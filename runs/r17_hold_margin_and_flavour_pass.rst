@@ -185,6 +185,9 @@ What was not run
   round starting closed still runs below its margins. No round of run Z1
   started closed.
 - No further attempt was made on the force table's address path. A later
-  clock at the table would give the address more time and take it from the
-  table's read path, and the clock tree is built before the route.
+  clock at pipeline A's table would give the address more time. A timing
+  query on run Z1's closed database found room on both sides: the table's
+  outputs keep 339 ps of setup slack at SS, and its inputs keep 14.95 ps of
+  hold slack at FF. The table clock's buffers are placed with the tree, so
+  the change would be a post-route step of its own, and it was not tried.
 - Release 1.1 is not declared, since sign-off Z1R is open.

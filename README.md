@@ -136,9 +136,8 @@ generator writes, runs the four-state reset check, runs
 runs the flow through global placement, holds the placed design to the
 floorplan, pin plan and scan targets (`make floorplan-check`), and runs
 `signoff run signoff/pcu.toml --early` on the placed database. `.ci/run`
-calls it. It passed on a clean clone of commit b674d46 with an empty
-HOME in 27 minutes, with run Y1's post-route rounds on the machine beside
-it. The later commits change documents and runs/ alone.
+calls it. It passed on a clean clone of commit cb097f5 with an empty
+HOME in 18 minutes, on an otherwise idle machine.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make eco` (post-route repair, four rounds and a flavour
@@ -203,7 +202,9 @@ small top level between stand-ins for the neighbors) and `make picture`.
   (`u_pipe_a/u_table/u_macro/addr_in[7]`), so the flavour pass cannot lift
   it, and the post-route sizing judges its moves on estimated wires, so a
   larger setup margin in a fifth round came out worse after the reroute
-  (trials Z1E5 and Z1E6).
+  (trials Z1E5 and Z1E6). A later clock at that table is the next step
+  (untried): its outputs keep 339 ps of setup slack at SS and its inputs
+  14.95 ps of hold slack at FF.
 - Run Z1 did not run as one `make signoff` invocation, but as its stages
   in the recipe's order, with a fourth-round trial beside it. Release
   1.0.1 and 1.1 are not declared, and the target table above stays run
