@@ -34,6 +34,10 @@ closed figure, and the rounds repaired hold to 2 ps only.
      - a fifth round on Z1E4's database that sized for 20 ps (Z1E5) and
        30 ps (Z1E6) of setup, with hold repaired to 4 ps
      - working copy, not committed
+   * - Z1E7
+     - a fifth round on run Z1's database with useful skew at macro clock
+       pins
+     - working copy, not committed
 
 Rounds
 ------
@@ -184,10 +188,15 @@ What was not run
   55ac7a7, which differs from it in comments and in one condition, that a
   round starting closed still runs below its margins. No round of run Z1
   started closed.
-- No further attempt was made on the force table's address path. A later
-  clock at pipeline A's table would give the address more time. A timing
+- A later clock at pipeline A's table gives its address more time. A timing
   query on run Z1's closed database found room on both sides: the table's
   outputs keep 339 ps of setup slack at SS, and its inputs keep 14.95 ps of
-  hold slack at FF. The table clock's buffers are placed with the tree, so
-  the change would be a post-route step of its own, and it was not tried.
+  hold slack at FF. Trial Z1E7 (working copy, not committed) let the
+  useful-skew step take macro clock pins and ran a fifth round on a copy
+  of run Z1's database. It put one buffer in front of the table's clock
+  pin, the hold repair then put in 31 hold buffers, 134 nets were routed
+  again, and setup came out at -39.95 ps, so the round was rejected. The
+  cause was not traced within the session. (A first form stopped with
+  EST-0104, since the parasitics were not estimated again after the
+  clock buffer.)
 - Release 1.1 is not declared, since sign-off Z1R is open.

@@ -179,9 +179,9 @@ on the placed database. Area is standard-cell area without macros.
      - 9,967 (Y1), final
      - ``r16_closure_fixes.rst``
    * - r17
-     - c78bdee to the route and 55ac7a7 after it (Z1), 55ac7a7 (Z1F), working copy (Z1E4 to Z1E6)
-     - ``make route`` from an empty work folder, four post-route rounds with hold repaired to 4 ps in the last, flavour pass, closed and recovered sign-offs (Z1, Z1C: SIGNOFF PASS); flavour pass on the routed database (Z1F); round 4 with a 2 ps hold margin and fifth rounds at 20 and 30 ps of setup, rejected (Z1E4 to Z1E6)
-     - -10.8 (Z1, global route), -59.7, -41.7, -24.9, -7.75, +12.27 (Z1 routed and rounds, own extraction); -11.40 (Z1F); +12.00, +8.41 (Z1E5, Z1E6); +12.28 (Z1C, sign-off)
+     - c78bdee to the route and 55ac7a7 after it (Z1), 55ac7a7 (Z1F), working copy (Z1E4 to Z1E7)
+     - ``make route`` from an empty work folder, four post-route rounds with hold repaired to 4 ps in the last, flavour pass, closed and recovered sign-offs (Z1, Z1C: SIGNOFF PASS); flavour pass on the routed database (Z1F); round 4 with a 2 ps hold margin and fifth rounds at 20 and 30 ps of setup and with useful skew at the force table's clock, rejected (Z1E4 to Z1E7)
+     - -10.8 (Z1, global route), -59.7, -41.7, -24.9, -7.75, +12.27 (Z1 routed and rounds, own extraction); -11.40 (Z1F); +12.00, +8.41, -39.95 (Z1E5 to Z1E7); +12.28 (Z1C, sign-off)
      - 0 (Z1, round 4; Z1C)
      - -5.1 (Z1, routed), +4.38 (Z1, round 4), +4.4 (Z1C, sign-off, FF); met in both modes at every corner
      - 0 (Z1)

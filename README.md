@@ -202,9 +202,11 @@ small top level between stand-ins for the neighbors) and `make picture`.
   (`u_pipe_a/u_table/u_macro/addr_in[7]`), so the flavour pass cannot lift
   it, and the post-route sizing judges its moves on estimated wires, so a
   larger setup margin in a fifth round came out worse after the reroute
-  (trials Z1E5 and Z1E6). A later clock at that table is the next step
-  (untried): its outputs keep 339 ps of setup slack at SS and its inputs
-  14.95 ps of hold slack at FF.
+  (trials Z1E5 and Z1E6). A later clock at that table has room on both
+  sides (its outputs keep 339 ps of setup slack at SS, its inputs 14.95 ps
+  of hold slack at FF), but a fifth round that delayed it drew 31 hold
+  buffers and came out at -39.95 ps after the reroute (trial Z1E7, cause
+  not traced).
 - Run Z1 did not run as one `make signoff` invocation, but as its stages
   in the recipe's order, with a fourth-round trial beside it. Release
   1.0.1 and 1.1 are not declared, and the target table above stays run
