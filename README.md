@@ -28,9 +28,12 @@ the hand-off views from the recovered database. Sign-off V1C
 (`signoff/pcu_recovered.toml`, the recovered database, with a frozen table
 against the closed one and goals at V1C's worst slack) are its sign-off
 runs. The recovery of commit 32caceb ran on the closed database after the
-first recovered sign-off (V1R1) failed its setup goal by 1.8 ps, and
-`runs/signoff.csv` holds the figures of V1C and V1R2 (both `--record`). The
-recovered database is the database of record.
+first recovered sign-off (V1R1) failed its setup goal by 1.8 ps. The
+recovered database is the database of record. The head of `main` builds
+the pin plan instead, and its build, run Z1, is in the section below: its
+closed sign-off passes and its recovered sign-off is open on the setup goal,
+so this table stays run V1's. `runs/signoff.csv` now holds the figures of
+sign-offs Z1C and Z1R, which a rebuild of the head is compared with.
 
 | target | required | measured | run |
 |---|---|---|---|
