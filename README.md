@@ -60,7 +60,7 @@ sign-offs Z1C and Z1R, which a rebuild of the head is compared with.
 
 Both configurations give SIGNOFF PASS: sign-off V1C with 29 checks passed
 and sign-off V1R2 with 30 (the frozen table included), with antenna,
-rebuilt, levels and faults not applicable; `signoff/pending` is empty.
+rebuilt, levels and faults not applicable; `signoff/pending` was empty for both.
 Every own check passes on the recovered database: `make xcheck`,
 `make scan-flush`, `make vt-mix`, `make clock-report`, `make utilization`,
 `make views-check`, `make throughput` and `make power-ss`.
